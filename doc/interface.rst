@@ -161,8 +161,12 @@ the header beat is the packet type.
      - alpha present: the frame's alpha plane follows on the alpha stream
    * -
      -
-     - [31:11]
+     - [23:11]
      - reserved, 0
+   * -
+     -
+     - [31:24]
+     - frame number, chosen by the host
    * -
      -
      - [63:32]
@@ -173,8 +177,12 @@ the header beat is the packet type.
      - tag of the request that this packet answers
    * -
      -
-     - [31:16]
+     - [23:16]
      - length in bytes, as requested
+   * -
+     -
+     - [31:24]
+     - frame number, as requested
    * -
      -
      - [63:32]
@@ -190,6 +198,16 @@ answer in byte *i* mod 8 of beat *i* / 8. The last beat has ``tlast`` and
 ``tkeep`` marks its bytes. Packets of an unknown type are dropped up to their
 ``tlast`` and counted in the frame done status.
 
+The host answers a request by copying bits [63:8] of the request beat into
+the data packet's header. The engine takes a data packet only while a frame is
+open and only when its frame number is that of the open frame. Any other data
+packet is dropped up to its ``tlast`` and is not counted. An answer to a
+request of a frame that was lost to a core reset or ended by an error is
+therefore harmless, however late it comes. The host must give consecutive
+frames different numbers, for example by counting modulo 256. A frame is open
+from its configuration packet until its frame done status has been queued, or
+until a reset.
+
 The configuration packet starts a frame. Its fields act as the frame's
 configuration registers:
 
@@ -203,6 +221,10 @@ configuration registers:
      - 0
      - upper bound of every request; a partition that reaches past it ends
        the frame with error 3
+   * - frame number
+     - 0
+     - copied into every data request of the frame; data packets with another
+       number are dropped
    * - alpha present
      - 0
      - the engine reads one alpha plane from the alpha stream
@@ -225,6 +247,21 @@ four beats a row, row 0 first. Bytes right of the image width and rows below
 its height are padding; the engine unfilters them but masks them on output.
 The last beat of the frame's alpha plane has ``tlast``. A ``tlast`` anywhere
 else ends the frame with error 4.
+
+The alpha stream carries no frame number, so the engine keeps count of the
+alpha planes that it is still owed. The count goes up when a configuration
+packet with alpha present is taken at the port and down when a beat with
+``tlast`` is taken, and only a fabric reset clears it. After a core reset, the
+engine takes and drops alpha beats until every plane that was owed when the
+reset came has ended with its ``tlast``, and takes the next frame's plane
+normally after that. Normally at most one plane is owed at a reset. Two are
+owed when the host sends the next configuration right after a reset status
+while the old plane is still being dropped, and a second core reset then
+comes. After an error, the frame done status waits for the frame's alpha
+``tlast`` only if that ``tlast`` has not yet been taken. The alpha unfilter
+reads ahead by up to two MBs, so a frame that fails near its end may have
+taken its whole plane already, and frame done then follows without waiting.
+An early ``tlast`` (error 4) ends the plane as well.
 
 Pixel stream packets
 --------------------
@@ -285,8 +322,12 @@ packet that would hold no row is not sent at all.
      - tag: 0 mode parser, 1 and 2 the token decoder's two buffers
    * -
      -
-     - [31:16]
+     - [23:16]
      - length in bytes, 1 to 64
+   * -
+     -
+     - [31:24]
+     - frame number of the open frame
    * -
      -
      - [63:32]
@@ -407,8 +448,13 @@ Host obligations
 ----------------
 
 * Answer every data request with one data packet of exactly the requested
-  offset and length, in the order in which the requests were sent. The engine
-  has reserved room for every answer, so an answer is never refused.
+  offset, length and frame number, in the order in which the requests were
+  sent. The engine has reserved room for every answer, so an answer is never
+  refused. Answers still owed when a frame ends may be sent or forgotten;
+  the engine drops them. This happens after an error or a reset, and also
+  at a normal end, when the token decoder has asked ahead for bytes that
+  the last MBs do not need.
+* Number each frame differently from the one before it.
 * Answer within 100 ns of taking the request's beat for full throughput.
   Slower answers are decoded correctly, at a lower rate.
 * Drain the pixel stream independently of the answers: a request can wait
@@ -452,6 +498,17 @@ Requests that meet
    * - A core reset while a compressed or alpha packet is open
      - ``tready`` is low during the reset. When the core leaves reset, the
        rest of the open packet is taken and dropped.
+   * - A core reset while a frame's alpha plane is owed but none of it has
+       been sent yet
+     - The whole plane is taken and dropped when it comes, up to its
+       ``tlast``. The next frame's plane is then taken normally.
+   * - A data packet that answers a request of an earlier frame
+     - Dropped up to its ``tlast``, whether it comes before or after the next
+       configuration packet. It does not disturb the answers of the open
+       frame.
+   * - An error near the end of a frame whose alpha ``tlast`` has already
+       been taken
+     - Frame done is sent without waiting for more alpha.
    * - A fabric reset at any time
      - All three streams stop at once (``tvalid`` and ``tready`` low). The
        frame in progress is aborted and the core returns to idle. The reset

@@ -125,7 +125,8 @@ module harissa_idec
   logic                        req_valid;
   logic                        req_ready;
   logic [7:0]                  req_tag;
-  logic [15:0]                 req_length;
+  logic [7:0]                  req_length;
+  logic [7:0]                  req_frame;
   logic [31:0]                 req_offset;
   logic                        prob_wr_valid;
   logic [6:0]                  prob_wr_addr;
@@ -177,6 +178,7 @@ module harissa_idec
     .req_ready       (req_ready),
     .req_tag         (req_tag),
     .req_length      (req_length),
+    .req_frame       (req_frame),
     .req_offset      (req_offset),
     .prob_wr_valid   (prob_wr_valid),
     .prob_wr_addr    (prob_wr_addr),
@@ -483,6 +485,7 @@ module harissa_idec
     .req_ready       (req_ready),
     .req_tag         (req_tag),
     .req_length      (req_length),
+    .req_frame       (req_frame),
     .req_offset      (req_offset),
     .emit_valid      (emit_valid),
     .emit_ready      (emit_ready),

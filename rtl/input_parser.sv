@@ -1,11 +1,11 @@
 // Input parser: compressed packets, frame header, frame tables and MB modes
 //
-// Packets are decoded and data answers routed by tag. The first partition is
-// pulled with tag 0 requests and decoded by one bool decoder, first by the
-// frame header parser (probability writes, partition table, dequantisation
-// and filter tables, then cfg_valid) and then by the mode parser, whose MB
-// records wait in a small FIFO for the token decoder. Requests of the token
-// decoder are merged with the parser's own.
+// Packets are decoded and the open frame's data answers routed by tag. The
+// first partition is pulled with tag 0 requests and decoded by one bool
+// decoder, first by the frame header parser (probability writes, partition
+// table, dequantisation and filter tables, then cfg_valid) and then by the
+// mode parser, whose MB records wait in a small FIFO for the token decoder.
+// Requests of the token decoder are merged with the parser's own.
 module input_parser
   import harissa_pkg::*;
 (
@@ -52,7 +52,8 @@ module input_parser
   output logic        req_valid,
   input  logic        req_ready,
   output logic [7:0]  req_tag,
-  output logic [15:0] req_length,
+  output logic [7:0]  req_length,
+  output logic [7:0]  req_frame,
   output logic [31:0] req_offset,
 
   // coefficient probability writes
@@ -84,7 +85,9 @@ module input_parser
   logic        gate_enable;
   logic        cmp_ready_unit;
   logic        tok_req_ready_unit;
+  logic        req_valid_unit;
 
+  logic        frame_open;
   logic [31:0] frame_length;
   logic        alpha_on;
   logic [1:0]  alpha_method;
@@ -162,6 +165,7 @@ module input_parser
   // no transfer is taken while the unit is in reset
   assign cmp_ready     = cmp_ready_unit && !rst;
   assign tok_req_ready = tok_req_ready_unit && !rst;
+  assign req_valid     = req_valid_unit && !rst;
 
   packet_decoder u_packet_decoder (
     .clk             (gated_clk),
@@ -173,6 +177,8 @@ module input_parser
     .cmp_last        (cmp_last),
     .frame_done      (frame_done),
     .frame_start     (frame_start),
+    .frame_open      (frame_open),
+    .frame_number    (req_frame),
     .frame_length    (frame_length),
     .alpha_on        (alpha_on),
     .alpha_method    (alpha_method),
@@ -195,6 +201,9 @@ module input_parser
   request_merge u_request_merge (
     .clk             (gated_clk),
     .rst             (rst),
+    .frame_open      (frame_open),
+    .frame_start     (frame_start),
+    .frame_done      (frame_done),
     .part_req_valid  (part_req_valid),
     .part_req_ready  (part_req_ready),
     .part_req_offset (part_req_offset),
@@ -204,7 +213,7 @@ module input_parser
     .tok_req_offset  (tok_req_offset),
     .tok_req_length  (tok_req_length),
     .tok_req_buffer  (tok_req_buffer),
-    .req_valid       (req_valid),
+    .req_valid       (req_valid_unit),
     .req_ready       (req_ready),
     .req_tag         (req_tag),
     .req_length      (req_length),

@@ -34,7 +34,8 @@ module output_packer
   input  logic                 req_valid,
   output logic                 req_ready,
   input  logic [7:0]           req_tag,
-  input  logic [15:0]          req_length,
+  input  logic [7:0]           req_length,
+  input  logic [7:0]           req_frame,
   input  logic [31:0]          req_offset,
   input  logic                 query_valid,
   output logic                 query_ready,
@@ -529,7 +530,8 @@ module output_packer
       STATUS_REQUEST: begin
         status_beat[7:0]   = PKT_REQUEST;
         status_beat[15:8]  = req_tag;
-        status_beat[31:16] = req_length;
+        status_beat[23:16] = req_length;
+        status_beat[31:24] = req_frame;
         status_beat[63:32] = req_offset;
       end
       STATUS_CAPABILITY: begin

@@ -1,9 +1,11 @@
 // Compressed stream packet decoder and data answer routing
 //
 // Header beats are decoded by type. A configuration packet opens a frame and is
-// held while the previous frame is still open, data answers are routed by tag
-// (0 to the first partition fetch, 1 and 2 to the token decoder) and a status
-// query is held in query_valid until the packer takes it.
+// held while the previous frame is still open. A data answer of the open frame
+// is routed by tag (0 to the first partition fetch, 1 and 2 to the token
+// decoder), and one of another frame or outside a frame is dropped, so a late
+// answer to a lost frame never reaches the next. A status query is held in
+// query_valid until the packer takes it.
 module packet_decoder
   import harissa_pkg::*;
 (
@@ -18,6 +20,8 @@ module packet_decoder
 
   input  logic        frame_done,
   output logic        frame_start,
+  output logic        frame_open,
+  output logic [7:0]  frame_number,
   output logic [31:0] frame_length,
   output logic        alpha_on,
   output logic [1:0]  alpha_method,
@@ -47,16 +51,18 @@ module packet_decoder
 
   logic       in_payload;
   logic [1:0] route;
-  logic       frame_open;
 
   logic [7:0] packet_type;
   logic [7:0] data_tag;
+  logic       data_current;
   logic       header_ready;
   logic       header_take;
   logic       payload_take;
 
   assign packet_type = cmp_data[7:0];
   assign data_tag    = cmp_data[15:8];
+
+  assign data_current = packet_type == PKT_DATA && frame_open && cmp_data[31:24] == frame_number;
 
   // header acceptance
   always_comb begin
@@ -89,9 +95,9 @@ module packet_decoder
       route      <= ROUTE_DROP;
     end else if (header_take && !cmp_last) begin
       in_payload <= 1'b1;
-      if (packet_type == PKT_DATA && data_tag == TAG_MODE)
+      if (data_current && data_tag == TAG_MODE)
         route <= ROUTE_PART;
-      else if (packet_type == PKT_DATA && (data_tag == TAG_TOKEN_A || data_tag == TAG_TOKEN_B))
+      else if (data_current && (data_tag == TAG_TOKEN_A || data_tag == TAG_TOKEN_B))
         route <= ROUTE_TOKEN;
       else
         route <= ROUTE_DROP;
@@ -110,6 +116,7 @@ module packet_decoder
     if (rst) begin
       frame_start  <= 1'b0;
       frame_open   <= 1'b0;
+      frame_number <= 8'd0;
       frame_length <= 32'd0;
       alpha_on     <= 1'b0;
       alpha_method <= 2'd0;
@@ -117,6 +124,7 @@ module packet_decoder
       frame_start <= header_take && packet_type == PKT_CONFIG;
       if (header_take && packet_type == PKT_CONFIG) begin
         frame_open   <= 1'b1;
+        frame_number <= cmp_data[31:24];
         frame_length <= cmp_data[63:32];
         alpha_on     <= cmp_data[10];
         alpha_method <= cmp_data[9:8];

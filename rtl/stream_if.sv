@@ -1,8 +1,12 @@
 // Stream interface with the three clock-crossing FIFOs, the fabric-side framing and the core reset.
 // Input beats go straight into the FIFOs, and pixel beats leave through a held output
 // register on the fabric side. Both resets run through reset_handshake, which freezes
-// and clears the FIFOs and holds the core reset until the exchange is complete.
-module stream_if (
+// and clears the FIFOs and holds the core reset until the exchange is complete. The fabric
+// side counts the alpha planes that the host owes, so that a core reset can drop those of
+// the frames it loses.
+module stream_if
+  import harissa_pkg::*;
+(
   input  logic         clk_core,
   input  logic         clk_fabric,
   input  logic         rst_core_n,
@@ -65,6 +69,7 @@ module stream_if (
 
   logic         cmp_full;
   logic         cmp_push;
+  logic         cmp_header;
   logic         cmp_empty;
   logic [72:0]  cmp_word;
 
@@ -72,6 +77,12 @@ module stream_if (
   logic         alpha_push;
   logic         alpha_empty;
   logic [32:0]  alpha_word;
+  logic         alpha_accept;
+  logic         alpha_dropping;
+  logic         plane_announced;
+  logic         plane_end;
+  logic [2:0]   planes_owed_q;
+  logic [2:0]   planes_to_drop_q;
 
   logic         pix_full;
   logic         pix_empty;
@@ -111,7 +122,8 @@ module stream_if (
     .tvalid           (s_axis_cmp_tvalid),
     .tlast            (s_axis_cmp_tlast),
     .tready           (s_axis_cmp_tready),
-    .push             (cmp_push)
+    .push             (cmp_push),
+    .header           (cmp_header)
   );
 
   async_fifo #(.WIDTH(73), .ADDR_BITS(3)) u_cmp_fifo (
@@ -133,19 +145,33 @@ module stream_if (
   assign cmp_keep  = cmp_word[71:64];
   assign cmp_last  = cmp_word[72];
 
-  // alpha words, fabric to core; every beat is full, so tkeep is not carried
-  stream_ingress u_alpha_ingress (
-    .clk              (clk_fabric),
-    .reset            (fabric_reset),
-    .open             (fabric_open),
-    .core_reset_event (core_reset_event),
-    .fifo_full        (alpha_full),
-    .tvalid           (s_axis_alpha_tvalid),
-    .tlast            (s_axis_alpha_tlast),
-    .tready           (s_axis_alpha_tready),
-    .push             (alpha_push)
-  );
+  // Alpha planes owed. A configuration with alpha present counts one up and a tlast one down, both at the
+  // ports, and only a fabric reset clears the count. A core reset loses every frame whose plane is still
+  // owed, also one whose configuration waits behind it, so all of those planes are taken and dropped
+  // when they come, tlast by tlast. The next configuration can arrive while they are being dropped.
+  assign plane_announced = cmp_header & (s_axis_cmp_tdata[7:0] == PKT_CONFIG) & s_axis_cmp_tdata[10];
 
+  assign alpha_dropping      = (planes_to_drop_q != 3'd0);
+  assign s_axis_alpha_tready = fabric_open & (alpha_dropping | ~alpha_full);
+  assign alpha_accept        = s_axis_alpha_tvalid & s_axis_alpha_tready;
+  assign alpha_push          = alpha_accept & ~alpha_dropping;
+  assign plane_end           = alpha_accept & s_axis_alpha_tlast;
+
+  // Both ports are closed in the cycle of core_reset_event, so no count changes there.
+  always_ff @(posedge clk_fabric) begin
+    if (fabric_reset) begin
+      planes_owed_q    <= 3'd0;
+      planes_to_drop_q <= 3'd0;
+    end else if (core_reset_event) begin
+      planes_to_drop_q <= planes_owed_q;
+    end else begin
+      planes_owed_q <= planes_owed_q + {2'b00, plane_announced} - {2'b00, plane_end};
+      if (plane_end & alpha_dropping)
+        planes_to_drop_q <= planes_to_drop_q - 3'd1;
+    end
+  end
+
+  // alpha words, fabric to core; every beat is full, so tkeep is not carried
   async_fifo #(.WIDTH(33), .ADDR_BITS(3)) u_alpha_fifo (
     .scan_en     (scan_en),
     .write_clk   (clk_fabric),

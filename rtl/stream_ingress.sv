@@ -1,4 +1,4 @@
-// Fabric-side framing of one input stream, which drops the rest of a packet cut by a core reset
+// Fabric-side framing of the compressed stream, which drops the rest of a packet cut by a core reset
 module stream_ingress (
   input  logic clk,
   input  logic reset,
@@ -8,7 +8,8 @@ module stream_ingress (
   input  logic tvalid,
   input  logic tlast,
   output logic tready,
-  output logic push
+  output logic push,
+  output logic header
 );
 
   logic in_packet_q;
@@ -18,6 +19,7 @@ module stream_ingress (
   assign tready = open & (drop_q | ~fifo_full);
   assign accept = tvalid & tready;
   assign push   = accept & ~drop_q;
+  assign header = push & ~in_packet_q;
 
   // The beats of an open packet already in the FIFO are cleared with it, so the rest is taken and dropped.
   always_ff @(posedge clk) begin

@@ -330,7 +330,7 @@ module token_decoder
   for (genvar k = 0; k < 2; k++) begin : g_buffer
     token_byte_buffer u_buffer (
       .clk            (gclk),
-      .rst            (rst),
+      .rst            (rst || frame_start),
       .scan_en        (scan_en),
       .start          (buffer_start[k]),
       .start_offset   (buffer_start_offset),

@@ -1,4 +1,4 @@
-// Input parser unit bench, checked against expectations from the model
+// Input parser unit bench, checked against expectations from the model, with late and stray answers
 `timescale 1ns / 1ps
 
 module tb_input_parser;
@@ -56,7 +56,8 @@ module tb_input_parser;
   logic        req_valid;
   logic        req_ready;
   logic [7:0]  req_tag;
-  logic [15:0] req_length;
+  logic [7:0]  req_length;
+  logic [7:0]  req_frame;
   logic [31:0] req_offset;
   logic        prob_wr_valid;
   logic [6:0]  prob_wr_addr;
@@ -120,6 +121,7 @@ module tb_input_parser;
     .req_ready       (req_ready),
     .req_tag         (req_tag),
     .req_length      (req_length),
+    .req_frame       (req_frame),
     .req_offset      (req_offset),
     .prob_wr_valid   (prob_wr_valid),
     .prob_wr_addr    (prob_wr_addr),
@@ -184,6 +186,12 @@ module tb_input_parser;
   bit error_seen;
   bit config_queued;
   int frame_starts;
+  bit done_request;
+  logic [7:0] frame_number;
+  logic [7:0] frame_number_base;
+  int unknown_sent;
+  int stray_sent;
+  int stale_sent;
 
   always @(posedge clk) begin
     if (frame_start)
@@ -249,15 +257,20 @@ module tb_input_parser;
     int tag;
     int offset;
     int length;
+    int frame;
   } request_t;
 
   request_t requests [$];
+  request_t stale_requests [$];
   request_t token_expect [$];
   int answers_owed;
   int epoch;
 
-  always @(negedge clk)
-    req_ready <= eager || $urandom_range(1) == 0;
+  // The packer takes no request in the cycle in which it queues frame done.
+  always @(negedge clk) begin
+    frame_done <= done_request;
+    req_ready  <= !done_request && (eager || $urandom_range(1) == 0);
+  end
 
   always @(posedge clk) begin
     if (req_valid && req_ready) begin
@@ -265,6 +278,9 @@ module tb_input_parser;
       request.tag    = int'(req_tag);
       request.offset = int'(req_offset);
       request.length = int'(req_length);
+      request.frame  = int'(req_frame);
+      if (req_frame != frame_number)
+        fail($sformatf("request of frame %0d in frame %0d", req_frame, frame_number));
       if (request.length < 1 || request.length > 64)
         fail($sformatf("request length %0d", request.length));
       if (request.offset + request.length > int'(frame_length))
@@ -279,7 +295,7 @@ module tb_input_parser;
   task automatic queue_answer(input request_t request);
     logic [63:0] data;
     logic [7:0]  keep;
-    queue_beat({request.offset[31:0], request.length[15:0], request.tag[7:0], PKT_DATA}, 8'hff, 1'b0);
+    queue_beat({request.offset[31:0], request.frame[7:0], request.length[7:0], request.tag[7:0], PKT_DATA}, 8'hff, 1'b0);
     for (int base = 0; base < request.length; base += 8) begin
       data = '0;
       keep = '0;
@@ -291,6 +307,18 @@ module tb_input_parser;
     end
   endtask
 
+  // A stray data packet: a garbage answer under any tag and frame number.
+  task automatic queue_stray(input int tag, input logic [7:0] number);
+    int beats;
+    beats = $urandom_range(4, 1);
+    queue_beat({32'd0, number, 8'(8 * beats), 8'(tag), PKT_DATA}, 8'hff, 1'b0);
+    for (int k = 0; k < beats; k++)
+      queue_beat({$urandom, $urandom}, 8'hff, k == beats - 1);
+    stray_sent++;
+  endtask
+
+  // Requests are answered in order. Answers still owed at a reset are held back and sent just ahead of the
+  // answer to the next frame's first request, where a stale answer does the most harm.
   initial begin
     forever begin
       @(posedge clk);
@@ -300,15 +328,28 @@ module tb_input_parser;
         request = requests.pop_front();
         request_epoch = epoch;
         repeat (eager ? 10 : $urandom_range(80, 2)) @(posedge clk);
-        if (request_epoch != epoch)
+        if (request_epoch != epoch) begin
+          stale_requests.push_back(request);
           continue;
-        if (!eager && $urandom_range(7) == 0) begin
+        end
+        if (request.frame == int'(frame_number)) begin
+          while (stale_requests.size() > 0) begin
+            queue_answer(stale_requests.pop_front());
+            stale_sent++;
+          end
+        end
+        if (!eager && $urandom_range(7) == 0 && frame_active) begin
           queue_beat({56'd0, 8'h55}, 8'hff, 1'b0);
           queue_beat(64'd1, 8'hff, 1'b0);
           queue_beat(64'd2, 8'h0f, 1'b1);
-          queue_beat({32'd0, 16'd1, 8'd5, PKT_DATA}, 8'hff, 1'b0);
+          unknown_sent++;
+          queue_beat({24'd0, frame_number, 16'd1, 8'd5, PKT_DATA}, 8'hff, 1'b0);
           queue_beat(64'd3, 8'h01, 1'b1);
         end
+        if (!eager && $urandom_range(5) == 0 && frame_active)
+          queue_stray($urandom_range(2), frame_number ^ 8'(1 << $urandom_range(7)));
+        if (request.frame != int'(frame_number) || !frame_active)
+          stale_sent++;
         queue_answer(request);
         answers_owed--;
       end
@@ -340,6 +381,7 @@ module tb_input_parser;
       request.tag    = 1 + int'($urandom_range(1));
       request.length = 1 + int'($urandom_range(frame_length > 64 ? 63 : frame_length - 1));
       request.offset = int'($urandom_range(frame_length - request.length));
+      request.frame  = int'(frame_number);
       token_expect.push_back(request);
       token_requests++;
       token_outstanding++;
@@ -350,7 +392,13 @@ module tb_input_parser;
     end
   end
 
+  // Like the token decoder, the stand-in forgets the answers it is owed when a frame starts.
   always @(posedge clk) begin
+    if (frame_start) begin
+      token_expect.delete();
+      token_outstanding = 0;
+      token_beat <= 0;
+    end
     if (tok_data_valid && tok_data_ready) begin
       if (token_expect.size() == 0) begin
         fail("token data without a request");
@@ -498,6 +546,8 @@ module tb_input_parser;
     frame_active = 1'b0;
     epoch++;
     beats.delete();
+    foreach (requests[k])
+      stale_requests.push_back(requests[k]);
     requests.delete();
     token_expect.delete();
     answers_owed      = 0;
@@ -508,8 +558,27 @@ module tb_input_parser;
     rst = 1'b0;
   endtask
 
-  // one frame
-  task automatic run_frame(input int reset_after);
+  // Every pass has its own frame number, so that no late answer can match a later frame.
+  function automatic logic [7:0] number_of(input int pass);
+    return frame_number_base + 8'(61 * pass);
+  endfunction
+
+  task automatic queue_config(input int pass);
+    queue_beat({frame_length[31:0], number_of(pass), 13'd0, 1'b1, 2'd2, PKT_CONFIG}, 8'hff, 1'b1);
+  endtask
+
+  task automatic frame_done_pulse();
+    @(posedge clk);
+    #0.1;
+    frame_active = 1'b0;
+    done_request = 1'b1;
+    @(posedge clk);
+    #0.1;
+    done_request = 1'b0;
+  endtask
+
+  // one frame; with early_done the frame ends once parsed, with answers still owed
+  task automatic run_frame(input int reset_after, input bit early_done);
     longint start_cycle;
     longint parse_cycle;
     int delay;
@@ -520,10 +589,16 @@ module tb_input_parser;
     token_requests = 0;
     tables_checked = 1'b0;
     error_seen     = 1'b0;
-    frame_active   = 1'b1;
+    unknown_sent   = 0;
 
+    // a stray answer under the last frame's number, before or after the configuration
+    if (!eager)
+      queue_stray($urandom_range(2), frame_number);
+
+    frame_active = 1'b1;
+    frame_number = number_of(pass_index);
     if (!config_queued)
-      queue_beat({frame_length[31:0], 21'd0, 1'b1, 2'd2, PKT_CONFIG}, 8'hff, 1'b1);
+      queue_config(pass_index);
     config_queued = 1'b0;
     start_cycle = cycle;
     if (!eager) begin
@@ -535,7 +610,7 @@ module tb_input_parser;
 
     while (!(error_expect != 0 && error_seen) && !(error_expect == 0 && mode_count == int'(mb_count))) begin
       @(posedge clk);
-      if (reset_after > 0 && cycle - start_cycle >= longint'(reset_after)) begin
+      if (reset_after > 0 && cycle - start_cycle >= longint'(reset_after) && answers_owed > 0) begin
         reset_in_frame();
         $display("frame pass %0d: reset after %0d cycles, %0d probability writes, %0d MBs", pass_index,
                  reset_after, prob_count, mode_count);
@@ -547,6 +622,14 @@ module tb_input_parser;
       end
     end
     parse_cycle = cycle;
+
+    if (early_done) begin
+      for (int k = 0; k < 2000 && answers_owed == 0; k++)
+        @(posedge clk);
+      $display("frame pass %0d: frame done once parsed, %0d answers owed", pass_index, answers_owed);
+      frame_done_pulse();
+      return;
+    end
 
     // the host answers everything it owes before the next frame
     repeat (200) @(posedge clk);
@@ -560,8 +643,8 @@ module tb_input_parser;
       $display("FIGURE mode_cycles_per_mb %0.1f (%0d MBs, %0d cycles from the first record)",
                real'(modes_last_cycle - modes_first_cycle) / real'(mb_count > 1 ? mb_count - 1 : 1), mb_count,
                modes_last_cycle - modes_first_cycle);
-    if (!eager && int'(unknown_packets) < 1)
-      fail("unknown packets not counted");
+    if (!eager && int'(unknown_packets) != unknown_sent + 1)
+      fail($sformatf("%0d unknown packets counted, %0d sent", unknown_packets, unknown_sent + 1));
     if (!eager && query_count != 1)
       fail($sformatf("%0d query answers", query_count));
     if (error_expect == 0 && !tables_checked)
@@ -573,18 +656,14 @@ module tb_input_parser;
     if (pass_index == 0) begin
       int starts;
       starts = frame_starts;
-      queue_beat({frame_length[31:0], 21'd0, 1'b1, 2'd2, PKT_CONFIG}, 8'hff, 1'b1);
+      queue_config(pass_index + 1);
       config_queued = 1'b1;
       repeat (100) @(posedge clk);
       if (frame_starts != starts)
         fail("configuration taken before frame done");
     end
 
-    frame_active = 1'b0;
-    @(negedge clk);
-    frame_done = 1'b1;
-    @(negedge clk);
-    frame_done = 1'b0;
+    frame_done_pulse();
     $display("frame pass %0d: %0d cycles to the end of parsing", pass_index, parse_cycle - start_cycle);
   endtask
 
@@ -596,7 +675,12 @@ module tb_input_parser;
     config_queued = 1'b0;
     cycle      = 0;
     epoch      = 0;
-    frame_done = 1'b0;
+    done_request = 1'b0;
+    frame_number = 8'd0;
+    frame_number_base = 8'($urandom);
+    unknown_sent = 0;
+    stray_sent = 0;
+    stale_sent = 0;
     answers_owed = 0;
     token_outstanding = 0;
     token_beat = 0;
@@ -628,11 +712,12 @@ module tb_input_parser;
     @(negedge clk);
     rst = 1'b0;
 
-    // eager, random, reset in mid-frame, then random again
-    for (pass_index = 0; pass_index < 4; pass_index++) begin
+    // eager, random, reset in mid-frame, frame done with answers owed, then random again
+    for (pass_index = 0; pass_index < 5; pass_index++) begin
       eager = pass_index == 0;
-      run_frame(pass_index == 2 ? int'($urandom_range(12000, 20)) : 0);
+      run_frame(pass_index == 2 ? int'($urandom_range(3000, 20)) : 0, pass_index == 3);
     end
+    $display("late answers %0d, stray data packets %0d", stale_sent, stray_sent);
 
     if (errors == 0)
       $display("PASS %s", case_dir);

@@ -7,7 +7,7 @@ mkdir -p "$work"
 
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_stream_if -Mdir "$work" -o sim \
-  "$root/tb/cells/ICGx1_ASAP7_75t_R.sv" "$root/rtl/clock_gate.sv" \
+  "$root/rtl/harissa_pkg.sv" "$root/tb/cells/ICGx1_ASAP7_75t_R.sv" "$root/rtl/clock_gate.sv" \
   "$root/rtl/sync_2ff.sv" "$root/rtl/async_fifo.sv" "$root/rtl/reset_handshake.sv" \
   "$root/rtl/stream_ingress.sv" "$root/rtl/pix_egress.sv" "$root/rtl/stream_if.sv" \
   "$root/tb/unit/stream/tb_stream_if.sv" > "$work/build.log" 2>&1 || { cat "$work/build.log"; echo FAIL; exit 1; }

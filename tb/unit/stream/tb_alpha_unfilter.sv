@@ -299,6 +299,12 @@ module tb_alpha_unfilter;
       if (index == 1) begin
         run_case(directory, index, width, height, method, mbs, mbs * 64 / 2 + 5, 0);
         run_case(directory, index, width, height, method, mbs, -1, 7);
+        // An early tlast in the last MB, taken while the packer still holds both alpha buffers: the plane
+        // has ended, so alpha_done must follow without another beat.
+        take_delay_max = 200;
+        run_case(directory, index, width, height, method, mbs, mbs * 64 - 2, 0);
+        run_case(directory, index, width, height, method, mbs, (mbs - 1) * 64, 0);
+        take_delay_max = 1 + ($urandom % 60);
         aborted_frame(37);
         begin_frame(48, 16, 0, 1'b0);
         @(posedge clk);

@@ -28,7 +28,8 @@ module tb_output_packer;
   logic                 req_valid = 1'b0;
   logic                 req_ready;
   logic [7:0]           req_tag = 8'd0;
-  logic [15:0]          req_length = 16'd0;
+  logic [7:0]           req_length = 8'd0;
+  logic [7:0]           req_frame = 8'd0;
   logic [31:0]          req_offset = 32'd0;
   logic                 query_valid = 1'b0;
   logic                 query_ready;
@@ -71,6 +72,7 @@ module tb_output_packer;
     .req_ready       (req_ready),
     .req_tag         (req_tag),
     .req_length      (req_length),
+    .req_frame       (req_frame),
     .req_offset      (req_offset),
     .query_valid     (query_valid),
     .query_ready     (query_ready),
@@ -278,9 +280,10 @@ module tb_output_packer;
     alpha_mb_valid = 1'b0;
   endtask
 
-  task automatic send_request(input logic [7:0] tag, input int length, input int offset);
+  task automatic send_request(input logic [7:0] tag, input int length, input int offset, input logic [7:0] frame);
     req_tag = tag;
-    req_length = 16'(length);
+    req_length = 8'(length);
+    req_frame = frame;
     req_offset = 32'(offset);
     req_valid = 1'b1;
     do @(posedge clk); while (!req_ready);
@@ -358,8 +361,8 @@ module tb_output_packer;
         if (with_request) begin
           request_at = 3 + ($urandom % 40);
           repeat (request_at) @(posedge clk);
-          expected_status.push_back(status({64'd0, 32'd4096, 16'd64, 8'd1, PKT_REQUEST}));
-          send_request(8'd1, 64, 4096);
+          expected_status.push_back(status({64'd0, 32'd4096, 8'ha7, 8'd64, 8'd1, PKT_REQUEST}));
+          send_request(8'd1, 64, 4096, 8'ha7);
           expected_status.push_back(status({96'd0, 16'd2048, 8'd4, PKT_CAPABILITY}));
           send_query();
         end

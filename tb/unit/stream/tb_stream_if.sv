@@ -1,4 +1,4 @@
-// Unit testbench of stream_if: random traffic on both clocks, resets of each domain
+// Unit testbench of stream_if: random traffic on both clocks, resets of each domain, owed alpha planes
 `timescale 1ps/1ps
 
 module tb_stream_if;
@@ -112,24 +112,79 @@ module tb_stream_if;
   int clears_fabric = 0;
   int fabric_episodes = 0;
 
-  // beats carry {length, index, packet number}
-  // host source of compressed packets
+  // Host. Compressed beats carry {packet number, index, length, flags, type}. Configurations with alpha
+  // present announce one alpha plane each, which the host sends in order, also after a core reset. Beats
+  // after the header look like such a configuration, so only header beats may count.
   int unsigned cmp_id = 1;
   int unsigned cmp_index = 0;
   int unsigned cmp_length = 3;
+  logic [7:0]  cmp_type = 8'h02;
+  logic        cmp_alpha = 1'b0;
+  logic        cmp_flag = 1'b0;
 
-  assign s_axis_cmp_tdata = {16'(cmp_length), 16'(cmp_index), cmp_id};
+  assign s_axis_cmp_tdata = {24'(cmp_id), 16'(cmp_index), 8'(cmp_length),
+                             (cmp_index == 0) ? {5'd0, cmp_alpha | cmp_flag, 2'd0, cmp_type} : 16'h0401};
   assign s_axis_cmp_tkeep = 8'hff;
   assign s_axis_cmp_tlast = (cmp_index == cmp_length - 1);
+
+  // alpha beats carry {length, index, plane number}; the plane number is its configuration's packet number
+  int unsigned plane_queue[$];
+  int unsigned alpha_plane = 0;
+  int unsigned alpha_index = 0;
+  int unsigned alpha_length = 5;
+  bit          alpha_pause = 1'b0;
+  bit          force_config = 1'b0;
+  bit          config_hold = 1'b0;
+  int          host_owed = 0;
+  int          configs_taken = 0;
+
+  assign s_axis_alpha_tdata = {8'(alpha_length), 8'(alpha_index), 16'(alpha_plane)};
+  assign s_axis_alpha_tlast = (alpha_index == alpha_length - 1);
+
+  // planes the core must see, in order, and planes lost to a reset
+  int unsigned live_planes[$];
+  bit          gone_planes[int unsigned];
+  bit          forgiven_planes[int unsigned];
+  int          planes_delivered = 0;
+  int          planes_unsent_dropped = 0;
+  int          planes_gone = 0;
+
+  task automatic choose_packet();
+    int unsigned draw;
+    draw = $urandom % 100;
+    cmp_flag = 1'b0;
+    if (force_config || (!config_hold && draw < 20 && host_owed < 3)) begin
+      cmp_type   = 8'h01;
+      cmp_alpha  = 1'b1;
+      cmp_length = 1;
+    end else if (draw < 26) begin
+      cmp_type   = 8'h01;
+      cmp_alpha  = 1'b0;
+      cmp_length = 1;
+    end else begin
+      cmp_type   = 8'h02 + 8'($urandom % 3);
+      cmp_alpha  = 1'b0;
+      cmp_flag   = $urandom % 2;
+      cmp_length = 1 + ($urandom % 6);
+    end
+  endtask
 
   always @(posedge clk_fabric) begin
     automatic int unsigned index = cmp_index;
     automatic int unsigned id = cmp_id;
+
+    // compressed packets
     if (s_axis_cmp_tvalid && s_axis_cmp_tready) begin
+      if (cmp_index == 0 && cmp_alpha) begin
+        plane_queue.push_back(cmp_id);
+        live_planes.push_back(cmp_id);
+        host_owed++;
+        configs_taken++;
+      end
       if (s_axis_cmp_tlast) begin
         id = id + 1;
         index = 0;
-        cmp_length <= 1 + ($urandom % 6);
+        choose_packet();
       end else begin
         index = index + 1;
       end
@@ -140,46 +195,53 @@ module tb_stream_if;
       if (index != 0) begin
         id = id + 1;
         index = 0;
+        choose_packet();
       end
     end else if (!s_axis_cmp_tvalid || s_axis_cmp_tready) begin
       s_axis_cmp_tvalid <= ($urandom % 100) < source_rate;
     end
     cmp_id <= id;
     cmp_index <= index;
-  end
 
-  // host source of alpha packets
-  int unsigned alpha_id = 1;
-  int unsigned alpha_index = 0;
-  int unsigned alpha_length = 5;
-
-  assign s_axis_alpha_tdata = {8'(alpha_length), 8'(alpha_index), 16'(alpha_id)};
-  assign s_axis_alpha_tlast = (alpha_index == alpha_length - 1);
-
-  always @(posedge clk_fabric) begin
-    automatic int unsigned index = alpha_index;
-    automatic int unsigned id = alpha_id;
+    // alpha planes
     if (s_axis_alpha_tvalid && s_axis_alpha_tready) begin
       if (s_axis_alpha_tlast) begin
-        id = id + 1;
-        index = 0;
-        alpha_length <= 1 + ($urandom % 12);
+        void'(plane_queue.pop_front());
+        host_owed--;
+        alpha_index = 0;
+        alpha_length = 1 + ($urandom % 12);
       end else begin
-        index = index + 1;
+        alpha_index = alpha_index + 1;
       end
-      s_axis_alpha_tvalid <= 1'b0;
+    end
+    if (plane_queue.size() > 0)
+      alpha_plane = plane_queue[0];
+
+    // A core reset loses every frame whose plane is still owed. A fabric reset makes the host forget them.
+    if (dut.u_reset_handshake.core_reset_event) begin
+      foreach (live_planes[k]) begin
+        gone_planes[live_planes[k]] = 1'b1;
+        planes_gone++;
+        foreach (plane_queue[q]) begin
+          if (plane_queue[q] == live_planes[k] && (q != 0 || alpha_index == 0))
+            planes_unsent_dropped++;
+        end
+      end
+      live_planes.delete();
     end
     if (!rst_fabric_n) begin
-      s_axis_alpha_tvalid <= 1'b0;
-      if (index != 0) begin
-        id = id + 1;
-        index = 0;
-      end
-    end else if (!s_axis_alpha_tvalid || s_axis_alpha_tready) begin
-      s_axis_alpha_tvalid <= ($urandom % 100) < source_rate;
+      foreach (live_planes[k])
+        forgiven_planes[live_planes[k]] = 1'b1;
+      live_planes.delete();
+      plane_queue.delete();
+      host_owed = 0;
+      alpha_index = 0;
     end
-    alpha_id <= id;
-    alpha_index <= index;
+
+    if (!rst_fabric_n || (s_axis_alpha_tvalid && s_axis_alpha_tready && s_axis_alpha_tlast && plane_queue.size() == 0))
+      s_axis_alpha_tvalid <= 1'b0;
+    else if (!s_axis_alpha_tvalid || s_axis_alpha_tready)
+      s_axis_alpha_tvalid <= !alpha_pause && plane_queue.size() > 0 && (($urandom % 100) < source_rate);
   end
 
   // core source of pixel packets
@@ -299,9 +361,9 @@ module tb_stream_if;
   endclass
 
   packet_checker cmp_check = new("cmp");
-  packet_checker alpha_check = new("alpha");
   packet_checker pix_check = new("pix");
   int aborts_seen = 0;
+  int unsigned alpha_next_index = 0;
 
   // core sinks; a lost packet needs a core reset episode in between
   int   core_episodes = 0;
@@ -319,20 +381,39 @@ module tb_stream_if;
     alpha_ready <= ($urandom % 100) < sink_rate;
     if (rst) begin
       cmp_check.restart();
-      alpha_check.restart();
+      alpha_next_index = 0;
     end else begin
       if (cmp_valid && cmp_ready) begin
-        message = cmp_check.beat(cmp_data[31:0], cmp_data[47:32], cmp_data[63:48], cmp_last, core_episodes);
+        message = cmp_check.beat(cmp_data[63:40], cmp_data[39:24], cmp_data[23:16], cmp_last, core_episodes);
         if (message != "")
           fail(message);
       end
-      if (alpha_valid && alpha_ready) begin
-        message = alpha_check.beat(alpha_data[15:0], alpha_data[23:16], alpha_data[31:24], alpha_last, core_episodes);
-        if (message != "")
-          fail(message);
-      end
+      if (alpha_valid && alpha_ready)
+        alpha_beat(alpha_data[15:0], alpha_data[23:16], alpha_data[31:24], alpha_last);
     end
   end
+
+  // Alpha planes reach the core whole and in order, except those lost to a reset, which never reach it.
+  task automatic alpha_beat(input int unsigned plane, input int unsigned index, input int unsigned length,
+                            input bit last);
+    if (forgiven_planes.exists(plane))
+      return;
+    if (gone_planes.exists(plane)) begin
+      fail($sformatf("alpha: beat %0d of plane %0d, which was owed at a core reset", index, plane));
+    end else if (live_planes.size() == 0 || live_planes[0] != plane) begin
+      fail($sformatf("alpha: beat %0d of plane %0d where plane %0d was due", index, plane,
+                     live_planes.size() == 0 ? 0 : live_planes[0]));
+    end else if (index != alpha_next_index) begin
+      fail($sformatf("alpha: beat %0d of plane %0d where beat %0d was due", index, plane, alpha_next_index));
+    end else if (last != (index == length - 1)) begin
+      fail($sformatf("alpha: tlast %0d on beat %0d of %0d", last, index, length));
+    end
+    alpha_next_index = last ? 0 : index + 1;
+    if (last && live_planes.size() > 0 && live_planes[0] == plane) begin
+      void'(live_planes.pop_front());
+      planes_delivered++;
+    end
+  endtask
 
   // host sink of the pixel stream; a beat counts in the reset episode in which it was loaded
   int load_episode = 0;
@@ -564,6 +645,56 @@ module tb_stream_if;
       fail("core stuck in reset after overlapping resets");
   endtask
 
+  // Configurations with alpha taken while the host holds its alpha back, with a core reset after each
+  // but the last. Every plane owed at a reset must be dropped, also when the next configuration comes
+  // first, and the last plane must reach the core.
+  task automatic take_config();
+    int taken_before;
+    int guard;
+    taken_before = configs_taken;
+    force_config = 1'b1;
+    guard = 0;
+    while (configs_taken == taken_before && guard < 4000) begin
+      @(posedge clk_fabric);
+      guard++;
+    end
+    force_config = 1'b0;
+    if (guard >= 4000)
+      fail("no configuration taken");
+  endtask
+
+  task automatic settle_planes(input string what);
+    int guard;
+    config_hold = 1'b1;
+    guard = 0;
+    while (plane_queue.size() > 0 && guard < 20000) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    run(300);
+    if (plane_queue.size() > 0 || live_planes.size() > 0)
+      fail($sformatf("%s: %0d planes still to send, %0d not delivered", what, plane_queue.size(),
+                     live_planes.size()));
+    config_hold = 1'b0;
+  endtask
+
+  task automatic owed_plane_scenario(input int resets);
+    int dropped_before;
+    dropped_before = planes_unsent_dropped;
+    alpha_pause = 1'b1;
+    for (int k = 0; k < resets; k++) begin
+      take_config();
+      run(20);
+      checked_core_reset(1 + k, "core reset with an alpha plane owed");
+    end
+    take_config();
+    run(100);
+    alpha_pause = 1'b0;
+    settle_planes($sformatf("%0d resets with planes owed", resets));
+    if (planes_unsent_dropped < dropped_before + resets)
+      fail($sformatf("%0d unsent planes lost to %0d core resets", planes_unsent_dropped - dropped_before, resets));
+  endtask
+
   initial begin
     int unsigned seed;
     int          period;
@@ -597,6 +728,9 @@ module tb_stream_if;
     first_cycle_offer(1'b0);
     abort_scenario();
     overlapping_resets();
+    settle_planes("after the directed resets");
+    owed_plane_scenario(1);
+    owed_plane_scenario(2);
 
     // random resets at random times and rates
     for (int round = 0; round < 12; round++) begin
@@ -613,11 +747,12 @@ module tb_stream_if;
     source_rate = 80;
     sink_rate = 80;
     run(3000);
+    settle_planes("at the end");
 
-    $display("cmp packets %0d, alpha packets %0d, pixel packets %0d, abort beats %0d, clears %0d/%0d, resets %0d",
-             cmp_check.packets, alpha_check.packets, pix_check.packets, aborts_seen, clears_core,
-             clears_fabric, reset_count);
-    if (cmp_check.packets < 500 || alpha_check.packets < 300 || pix_check.packets < 300)
+    $display("cmp packets %0d, alpha planes %0d (%0d lost to core resets, %0d of them unsent), pixel packets %0d, abort beats %0d, clears %0d/%0d, resets %0d",
+             cmp_check.packets, planes_delivered, planes_gone, planes_unsent_dropped, pix_check.packets,
+             aborts_seen, clears_core, clears_fabric, reset_count);
+    if (cmp_check.packets < 500 || planes_delivered < 100 || pix_check.packets < 300)
       fail("too little traffic");
     if (errors == 0)
       $display("PASS tb_stream_if");
