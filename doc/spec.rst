@@ -53,8 +53,10 @@ Pipeline and throughput
 
 Every stage works on one MB at a time with valid/ready handshakes between
 stages. In steady state each stage must finish an MB within 512/LANES cycles
-(128 at the default LANES = 4). The token decoder is the exception: it runs at
-one bin per cycle, so an MB of more than 512/LANES bins takes one cycle a bin.
+(128 at LANES = 4). The token decoder and the mode parser are the exceptions:
+each runs at one bin per cycle, so an MB of more than 512/LANES bins takes one
+cycle a bin there. A B_PRED MB has at most 119 mode bins, which fits the
+budget up to LANES = 4.
 The sign-off figure is ``mb_cycles`` x ``lanes`` of at most 512 on the
 sustained workload with alpha.
 
@@ -65,8 +67,10 @@ sustained workload with alpha.
      - Work per MB
      - Cycles
    * - mode parser
-     - up to about 90 bins for a B_PRED MB, one bin a cycle
-     - 90
+     - up to 119 bins for a B_PRED MB (segment 2, skip 1, luma 1, sub-blocks
+       16 x 7, chroma 3), one bin a cycle with no set-up cycle, the record
+       handed off during the next MB's first bin
+     - bins, at most 119
    * - token decoder
      - one bin a cycle
      - bins
@@ -137,6 +141,23 @@ register to register, built in SLVT and placed as one compact cluster.
 
 If the placed loop misses its target after the RTL has been restructured, the
 fallback is to speculate one bin ahead with a product for each outcome.
+
+The mode parser closes a loop of the same kind with the first partition's
+bool decoder (``partition_bool_decoder``), which computes the bin as the token
+loop does. The parser holds the symbol, node, sub-block and probability under
+decode in flops, and for both outcomes of the bin it forms the next node and
+probability ahead. An inner node takes its probability from the current
+symbol's row, which for a sub-block mode is read from the mode probability ROM
+at an address held in flops. A leaf takes the first probability of the next
+symbol. At the end of a B_PRED sub-block that is column 0 of the next
+sub-block's row, read for both candidate left modes: the leaf for a 0 and, at
+nodes 10 and 16, the leaf for a 1. The bin then only steers final 2:1
+multiplexers, and no symbol or sub-block boundary costs a cycle. The mode loop
+has its own budget on the same terms as the token loop: 1,154 ps of path at
+the slow corner, and a placed target of 1,050 ps register to register with
+the parser's next-state select in the last 100 ps. The bool decoder and the
+parser's successor logic are built in SLVT and placed as one compact cluster.
+The ROMs are read from flops well ahead of the bin and need no SLVT.
 
 Memories
 --------
@@ -351,7 +372,8 @@ Stream interface to the core
   ``cmp_keep[7:0]``, ``cmp_last``. The core sees whole packets only: a packet
   that was open when the core entered reset is dropped on the fabric side.
 * alpha words: ``alpha_valid``, ``alpha_ready``, ``alpha_data[31:0]``,
-  ``alpha_last``.
+  ``alpha_last``. The core sees only the planes of frames that no core reset
+  has lost, see below.
 * pixel beats from the core: ``pix_valid``, ``pix_ready``,
   ``pix_data[127:0]``, ``pix_keep[15:0]``, ``pix_user[3:0]``, ``pix_last``.
   The pixel FIFO stores ``pix_keep`` as one run length for each eight-byte
@@ -364,18 +386,67 @@ running, so a fabric reset also returns every core unit to idle.
 ``reset_by_core`` and ``reset_by_fabric`` are stable while ``rst`` is high and
 in the cycle it falls. They feed the reset status packet.
 
+The alpha stream has no frame number, so the fabric side counts the planes
+that the host still owes. Two three-bit registers in ``stream_if`` hold the
+count, and both are cleared by the fabric reset only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Up
+     - Down
+   * - ``planes_owed_q``
+     - a configuration packet with alpha present (type 0x01, bit 10 of its
+       header beat) is taken at the compressed port
+     - an alpha beat with ``tlast`` is taken at the alpha port
+   * - ``planes_to_drop_q``
+     - loaded with ``planes_owed_q`` when a core reset reaches the fabric
+       side
+     - an alpha beat with ``tlast`` is taken while it is not zero
+
+A core reset loses every frame whose plane is still owed. That is the open
+frame, and also a frame whose configuration was still in the FIFO, so we drop
+all owed planes and not just the one in progress. While
+``planes_to_drop_q`` is not zero the alpha port takes every beat and drops it,
+whether or not the FIFO has room. The host may send the next configuration
+while the old planes are still being dropped, and its plane then counts in
+``planes_owed_q`` only. For example, if the core is reset after the
+configuration of frame A and before any of its alpha, and the host then sends
+the configuration of frame B, the two counts are 2 and 1. Plane A is dropped
+when it comes and plane B goes into the FIFO. In normal operation the host
+owes at most two planes (the open frame's and one held configuration's), so
+a count of seven leaves room for several core resets before the lost planes
+come. Both ports are closed in the cycle in which the reset reaches the
+fabric side, so no beat is counted in the cycle of the load. The counts sit
+wholly in the fabric domain and need no crossing.
+
 Input parser
 ~~~~~~~~~~~~
 
 ``input_parser`` takes the compressed words. A configuration packet starts a
 frame: ``frame_start`` pulses for one cycle and ``cfg`` (``frame_cfg_t``)
 takes the alpha fields at once and the sizes when the header is read. The
+packet decoder keeps the frame number from bits [31:24] of the configuration
+and holds the frame open until ``frame_done``. It routes a data packet by its
+tag only while the frame is open and when bits [31:24] of its header equal
+that number. Every other data packet is dropped up to its ``tlast`` and is not
+counted as unknown, so an answer to a request of a lost frame cannot reach
+the next frame, however late it comes. The
 parser requests the first partition with tag 0 (1 to 64 bytes a request, one
 outstanding), reads the frame tag, start code, sizes and the frame header,
 writes the probability memories through the token decoder's write port, reads
 the partition size table, and raises ``cfg_valid`` when the tables are ready.
 It then parses the MB modes into ``mode_valid``/``mode_ready``/``mode``
-(``mb_mode_t``), through a FIFO of at least 4 records.
+(``mb_mode_t``), through a FIFO of at least 4 records. The mode parser takes
+one bin a cycle from the shared bool decoder with no set-up cycle between
+symbols or sub-blocks, and it hands each record to the FIFO in the cycle in
+which the next MB's first bin decodes. An MB of *n* mode bins thus takes *n*
+cycles while the FIFO has room and the partition bytes keep up, and at most
+119. While an MB decodes, the parser reads the next MB's above sub-block
+modes, except for row 0 and a one-MB-wide image. The MB's chroma mode waits
+for that read, and its record waits until the MB's bottom sub-block modes are
+written.
 
 * Data answers with tag 1 or 2 go to the token decoder: ``tok_data_valid``,
   ``tok_data[63:0]``, ``tok_data_keep[7:0]``, ``tok_data_last``,
@@ -386,7 +457,14 @@ It then parses the MB modes into ``mode_valid``/``mode_ready``/``mode``
   ``tok_req_offset[31:0]``, ``tok_req_length[6:0]`` (1 to 64),
   ``tok_req_buffer``.
 * Merged requests to the packer: ``req_valid``, ``req_ready``,
-  ``req_tag[7:0]``, ``req_length[15:0]``, ``req_offset[31:0]``.
+  ``req_tag[7:0]``, ``req_length[7:0]``, ``req_frame[7:0]`` (the open
+  frame's number), ``req_offset[31:0]``. The merge slot takes a request only
+  while the frame is open and not in its ``frame_start`` cycle, and empties
+  at ``frame_done``. Outside a frame it accepts requests and drops them.
+  Otherwise a request left from the last frame could leave after the next
+  configuration and carry the new frame's number. Every source of requests
+  starts clean at ``frame_start``, so it never waits for an answer that was
+  dropped.
 * A status query raises ``query_valid`` until the packer takes it
   (``query_ready``).
 * ``hdr_error_valid`` pulses with ``hdr_error_code[7:0]`` (codes 1 to 3) when
@@ -396,7 +474,8 @@ It then parses the MB modes into ``mode_valid``/``mode_ready``/``mode``
   status. A configuration packet that arrives earlier is held until then.
 * Requests are 32-byte pieces of the first partition, and 3-byte requests for
   the partition size table. They stop once all modes are parsed or the
-  header has failed, so no answer is owed after the frame ends.
+  header has failed. An answer still owed when the frame ends is dropped by
+  its frame number.
 * The checks run in this order: frame shorter than its tag (3), not a key
   frame (1), shorter than 10 bytes (3), start code (1), sizes (2), first
   partition past the frame length, that is 10 + its size over the frame
@@ -425,7 +504,9 @@ It takes mode records, requests and buffers the token partitions (two buffers,
 tags 1 and 2), and decodes the 25 blocks of each MB in the format's order: Y2
 first if the MB is not B_PRED, then Y 0 to 15, U 0 to 3, V 0 to 3. Its
 above-context client uses words 0 to 127 (one per MB column: bits [3:0] Y,
-[5:4] U, [7:6] V, [8] Y2 nonzero flags).
+[5:4] U, [7:6] V, [8] Y2 nonzero flags). Both token buffers start clean at
+every frame start, so an answer that the packet decoder drops after a frame
+has ended leaves no buffer waiting.
 
 Outputs:
 
@@ -505,8 +586,27 @@ writes it to alpha buffer *a* mod 2 (two credits, one back per
 ``alpha_mb_ready``, ``alpha_mb_buffer``, ``alpha_mb_x``, ``alpha_mb_y``. It
 raises ``alpha_done`` once the frame's alpha plane has been read through its
 ``tlast`` (at once for a frame without alpha), and ``alpha_error`` on a
-framing fault, in which case it drains to ``tlast`` and supplies zero alpha
-for the MBs left.
+framing fault. The frame done status therefore waits for alpha only while
+the frame's ``tlast`` has not been taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``alpha_done``
+   * - header error
+     - after the whole plane has been drained to its ``tlast``
+   * - ``tlast`` before the last beat (error 4)
+     - the plane has ended, so the MBs left get zero alpha and ``alpha_done``
+       follows the last of them without another beat
+   * - no ``tlast`` on the last beat (error 4)
+     - after the beats up to the next ``tlast`` have been drained
+   * - ``tlast`` on the last beat
+     - after the last MB, whatever the packer still holds
+
+The unit reads ahead by up to two MBs into its two buffers, so a frame can
+have taken its ``tlast`` well before the packer sends its last alpha
+packet.
 
 Output packer
 ~~~~~~~~~~~~~
@@ -515,7 +615,11 @@ Output packer
 ``EMIT_STEP_END`` the alpha MB of that step into an alpha packet. It inserts
 requests, the capability status and the reset status at packet boundaries,
 ahead of pixel packets, and sends frame done after ``EMIT_FRAME_END`` (or a
-header error) once ``alpha_done`` is high. It pulses ``buf_free``,
+header error) once ``alpha_done`` is high. A request beat carries
+``req_tag``, ``req_length`` and ``req_frame`` in bits [15:8], [23:16] and
+[31:24] and ``req_offset`` in [63:32], which is the header that the host
+copies into its answer. The merge slot empties at frame done, so no request
+follows its frame's frame done status. It pulses ``buf_free``,
 ``strip_free`` and ``alpha_free`` after its last read of each.
 
 Tile store

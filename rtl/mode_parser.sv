@@ -1,11 +1,14 @@
 // Key-frame MB modes from the first partition, one bin per cycle
 //
 // Each MB is a run of tree-coded symbols (segment id, skip flag, luma mode,
-// 16 sub-block modes for B_PRED, chroma mode). A symbol costs one set-up cycle
-// that loads its probabilities into flops and then one cycle per bin, with
-// both candidate probabilities of the next node picked before the bin is
-// known. The MB above's bottom sub-block modes are read one MB ahead from
-// words 128 and up of the above-context memory and written back per MB.
+// 16 sub-block modes for B_PRED, chroma mode) decoded back to back. For both
+// outcomes of the bin under decode we form the next node, symbol and
+// probability ahead, including the first probability of the next symbol: at a
+// sub-block end that is column 0 of the mode row for each candidate left mode,
+// so the bin only steers the last 2:1 multiplexers. The MB record goes to the
+// FIFO while the next MB's first bin decodes. The next MB's above modes are
+// read while this MB decodes, and this MB's bottom modes are written before
+// its hand-off.
 module mode_parser
   import harissa_pkg::*;
 (
@@ -42,14 +45,6 @@ module mode_parser
 );
 
   typedef enum logic [2:0] {
-    STATE_IDLE,
-    STATE_MB_WAIT,
-    STATE_SETUP,
-    STATE_BIN,
-    STATE_PUSH
-  } state_t;
-
-  typedef enum logic [2:0] {
     SYMBOL_SEGMENT,
     SYMBOL_SKIP,
     SYMBOL_YMODE,
@@ -62,16 +57,15 @@ module mode_parser
   localparam logic [1:0] TREE_BMODE   = 2'd2;
   localparam logic [1:0] TREE_UVMODE  = 2'd3;
 
-  state_t  state;
-  symbol_t symbol;
+  logic        running;
+  symbol_t     symbol;
+  logic [3:0]  node;
+  logic [3:0]  sub_block;
+  logic [7:0]  prob_q;
+  logic        handoff;
 
   logic [MB_X_BITS-1:0] mb_x;
   logic [MB_Y_BITS-1:0] mb_y;
-  logic [3:0]  sub_block;
-  logic [4:0]  node;
-  logic [7:0]  prob_q;
-  logic [8:0][7:0] probs;
-
   logic [1:0]  segment;
   logic        skip;
   logic [2:0]  ymode;
@@ -79,52 +73,39 @@ module mode_parser
   logic [1:0]  uvmode;
   logic [3:0][3:0] left_modes;
   logic [3:0][3:0] above_modes;
-  logic [15:0] above_next;
-  logic        above_next_valid;
+  logic [3:0][3:0] above_next;
 
-  logic        read_pending;
+  logic        fetched;
   logic        read_wait;
-  logic [7:0]  read_addr;
-  logic        write_pending;
-  logic [7:0]  write_addr;
-  logic [15:0] write_data;
+  logic        stored;
 
+  // MB position
   logic        last_column;
   logic        last_mb;
   logic [MB_X_BITS-1:0] next_x;
   logic [MB_Y_BITS-1:0] next_y;
-  symbol_t     first_symbol;
-  logic [1:0]  tree;
-  logic [5:0]  child0;
-  logic [5:0]  child1;
-  logic [5:0]  chosen;
-  logic [71:0] fixed_probs;
-  logic [7:0]  next_prob0;
-  logic [7:0]  next_prob1;
-  logic [3:0]  above_context;
-  logic [3:0]  left_context;
-  logic [71:0] bmode_probs;
-  logic [3:0]  implied;
-  logic        step;
-  logic        leaf;
-  logic        push;
+  logic        write_needed;
+  logic        read_needed;
 
-  // MB position
   assign last_column = mb_x == mb_cols_m1;
   assign last_mb     = last_column && mb_y == mb_rows_m1;
   assign next_x      = last_column ? '0 : mb_x + 1'b1;
   assign next_y      = last_column ? mb_y + 1'b1 : mb_y;
 
-  always_comb begin
-    if (segment_update_map)
-      first_symbol = SYMBOL_SEGMENT;
-    else if (skip_enabled)
-      first_symbol = SYMBOL_SKIP;
-    else
-      first_symbol = SYMBOL_YMODE;
-  end
+  // above-context accesses
+  assign write_needed = mb_cols_m1 != '0 && mb_y != mb_rows_m1;
+  assign read_needed  = mb_cols_m1 != '0 && !last_mb && (mb_y != '0 || last_column);
 
-  // trees and probabilities
+  // trees and probabilities of the current symbol
+  logic [1:0]  tree;
+  logic [5:0]  child0;
+  logic [5:0]  child1;
+  logic [71:0] ymode_probs;
+  logic [71:0] uvmode_probs;
+  logic [3:0]  row_left;
+  logic [71:0] row_probs;
+  logic [8:0][7:0] probs;
+
   always_comb begin
     case (symbol)
       SYMBOL_SEGMENT: tree = TREE_SEGMENT;
@@ -136,146 +117,245 @@ module mode_parser
 
   mode_tree_rom u_mode_tree_rom (
     .tree        (tree),
-    .node        (node),
+    .node        ({node, 1'b0}),
     .child0      (child0),
     .child1      (child1),
-    .fixed_probs (fixed_probs)
+    .fixed_probs ()
   );
 
-  assign above_context = sub_block < 4'd4 ? above_modes[sub_block[1:0]] : bmodes[sub_block - 4'd4];
-  assign left_context  = sub_block[1:0] == 2'd0 ? left_modes[sub_block[3:2]] : bmodes[sub_block - 4'd1];
-
-  bmode_prob_rom u_bmode_prob_rom (
-    .addr ({above_context, left_context}),
-    .data (bmode_probs)
+  mode_tree_rom u_ymode_table (
+    .tree        (TREE_YMODE),
+    .node        (5'd0),
+    .child0      (),
+    .child1      (),
+    .fixed_probs (ymode_probs)
   );
 
-  assign next_prob0 = probs[child0[4:1]];
-  assign next_prob1 = probs[child1[4:1]];
+  mode_tree_rom u_uvmode_table (
+    .tree        (TREE_UVMODE),
+    .node        (5'd0),
+    .child0      (),
+    .child1      (),
+    .fixed_probs (uvmode_probs)
+  );
 
-  // the skip flag is a single bin, so it is a leaf at once
-  assign chosen = bool_bin ? child1 : child0;
-  assign leaf   = symbol == SYMBOL_SKIP || chosen[5];
-  assign step   = state == STATE_BIN && bool_ready;
-  assign push   = record_valid && record_ready;
+  // During B_PRED the above modes are a queue that holds the above modes of
+  // sub-blocks s to s + 3. Each sub-block's mode enters at the top, so the
+  // top entry is also the left mode inside a sub-block row.
+  assign row_left = sub_block[1:0] == 2'd0 ? left_modes[sub_block[3:2]] : above_modes[3];
 
-  assign bool_decode = state == STATE_BIN;
-  assign bool_prob   = prob_q;
+  bmode_prob_rom u_row_rom (
+    .addr ({above_modes[0], row_left}),
+    .data (row_probs)
+  );
 
   always_comb begin
-    case (ymode)
-      V_PRED:  implied = B_VE_PRED;
-      H_PRED:  implied = B_HE_PRED;
-      TM_PRED: implied = B_TM_PRED;
-      default: implied = B_DC_PRED;
+    case (symbol)
+      SYMBOL_SEGMENT: probs = {48'd0, segment_probs};
+      SYMBOL_BMODE:   probs = row_probs;
+      SYMBOL_UVMODE:  probs = uvmode_probs;
+      default:        probs = ymode_probs;
     endcase
   end
 
-  // symbol sequence
-  always_ff @(posedge clk) begin
-    if (rst || frame_start) begin
-      state <= STATE_IDLE;
+  // first symbol and probability of an MB
+  symbol_t     first_symbol;
+  logic [7:0]  first_prob;
+
+  always_comb begin
+    if (segment_update_map) begin
+      first_symbol = SYMBOL_SEGMENT;
+      first_prob   = segment_probs[0];
+    end else if (skip_enabled) begin
+      first_symbol = SYMBOL_SKIP;
+      first_prob   = skip_prob;
     end else begin
-      case (state)
-        STATE_IDLE: begin
-          if (start)
-            state <= STATE_MB_WAIT;
-        end
-        STATE_MB_WAIT: begin
-          if (above_next_valid)
-            state <= STATE_SETUP;
-        end
-        STATE_SETUP: begin
-          state <= STATE_BIN;
-        end
-        STATE_BIN: begin
-          if (step && leaf)
-            state <= symbol == SYMBOL_UVMODE ? STATE_PUSH : STATE_SETUP;
-        end
-        STATE_PUSH: begin
-          if (push)
-            state <= last_mb ? STATE_IDLE : STATE_MB_WAIT;
-        end
-        default: begin
-          state <= STATE_IDLE;
-        end
-      endcase
+      first_symbol = SYMBOL_YMODE;
+      first_prob   = ymode_probs[7:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_MB_WAIT) begin
-      symbol    <= first_symbol;
-      sub_block <= 4'd0;
-    end else if (step && leaf) begin
+  // Column 0 of the next sub-block's row for each outcome. Within a row the
+  // leaf is the next sub-block's left mode. In the sub-block mode tree only
+  // the pairs of nodes 10 and 16 end in two leaves, so a leaf for a 1 is
+  // B_VR_PRED or B_HU_PRED.
+  logic [3:0]  target;
+  logic        target_row_start;
+  logic [3:0]  target_above;
+  logic [3:0]  target_left1;
+  logic [71:0] target_row0;
+  logic [71:0] target_row1;
+  logic [1:0][7:0] target_prob;
+
+  assign target           = symbol == SYMBOL_BMODE ? sub_block + 4'd1 : 4'd0;
+  assign target_row_start = target[1:0] == 2'd0;
+  assign target_above     = symbol == SYMBOL_BMODE ? above_modes[1] : above_modes[0];
+  assign target_left1     = child1[3:0] == B_HU_PRED ? B_HU_PRED : B_VR_PRED;
+
+  bmode_prob_rom u_target_rom0 (
+    .addr ({target_above, target_row_start ? left_modes[target[3:2]] : child0[3:0]}),
+    .data (target_row0)
+  );
+
+  bmode_prob_rom u_target_rom1 (
+    .addr ({target_above, target_left1}),
+    .data (target_row1)
+  );
+
+  assign target_prob[0] = target_row0[7:0];
+  assign target_prob[1] = target_row_start ? target_row0[7:0] : target_row1[7:0];
+
+  // successors for a 0 and for a 1
+  logic [1:0][5:0] child;
+  logic [1:0][7:0] leaf_prob;
+  logic [1:0]      leaf;
+  logic [1:0][3:0] value;
+  logic [1:0][3:0] implied;
+  logic [1:0]      mb_end;
+  symbol_t         next_symbol [2];
+  logic [1:0][3:0] next_node;
+  logic [1:0][7:0] next_prob;
+  logic [1:0][3:0] next_sub_block;
+  logic [1:0][15:0] next_above;
+  logic [15:0]     above_after;
+  logic [1:0]      shift;
+
+  assign child = {child1, child0};
+
+  // Left and above modes of the next MB are set by the chroma mode's bins.
+  // In a one-MB-wide image the above modes are this MB's own.
+  always_comb begin
+    if (read_needed)
+      above_after = above_next;
+    else if (mb_cols_m1 == '0)
+      above_after = bmodes[15:12];
+    else
+      above_after = '0;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      leaf[b]  = symbol == SYMBOL_SKIP || child[b][5];
+      value[b] = symbol == SYMBOL_SKIP ? 4'(b) : child[b][3:0];
+
+      case (value[b][2:0])
+        V_PRED:  implied[b] = B_VE_PRED;
+        H_PRED:  implied[b] = B_HE_PRED;
+        TM_PRED: implied[b] = B_TM_PRED;
+        default: implied[b] = B_DC_PRED;
+      endcase
+
       case (symbol)
         SYMBOL_SEGMENT: begin
-          symbol <= skip_enabled ? SYMBOL_SKIP : SYMBOL_YMODE;
+          next_symbol[b] = skip_enabled ? SYMBOL_SKIP : SYMBOL_YMODE;
+          leaf_prob[b]   = skip_enabled ? skip_prob : ymode_probs[7:0];
         end
         SYMBOL_SKIP: begin
-          symbol <= SYMBOL_YMODE;
+          next_symbol[b] = SYMBOL_YMODE;
+          leaf_prob[b]   = ymode_probs[7:0];
         end
         SYMBOL_YMODE: begin
-          symbol <= chosen[2:0] == B_PRED ? SYMBOL_BMODE : SYMBOL_UVMODE;
+          next_symbol[b] = value[b][2:0] == B_PRED ? SYMBOL_BMODE : SYMBOL_UVMODE;
+          leaf_prob[b]   = value[b][2:0] == B_PRED ? target_prob[b] : uvmode_probs[7:0];
         end
         SYMBOL_BMODE: begin
-          sub_block <= sub_block + 4'd1;
-          if (sub_block == 4'd15)
-            symbol <= SYMBOL_UVMODE;
+          next_symbol[b] = sub_block == 4'd15 ? SYMBOL_UVMODE : SYMBOL_BMODE;
+          leaf_prob[b]   = sub_block == 4'd15 ? uvmode_probs[7:0] : target_prob[b];
         end
         default: begin
+          next_symbol[b] = first_symbol;
+          leaf_prob[b]   = first_prob;
         end
       endcase
+
+      if (!leaf[b]) begin
+        next_symbol[b] = symbol;
+        next_node[b]   = child[b][4:1];
+        next_prob[b]   = probs[child[b][4:1]];
+      end else begin
+        next_node[b]   = 4'd0;
+        next_prob[b]   = leaf_prob[b];
+      end
+
+      mb_end[b] = symbol == SYMBOL_UVMODE && leaf[b];
+
+      next_sub_block[b] = symbol == SYMBOL_BMODE && leaf[b] ? sub_block + 4'd1 : sub_block;
+
+      // The hold is and-or, not a multiplexer, because synthesis would turn
+      // a multiplexer back to the flops into an enable that waits for the bin.
+      shift[b] = symbol == SYMBOL_BMODE && leaf[b];
+      if (symbol == SYMBOL_UVMODE)
+        next_above[b] = above_after;
+      else
+        next_above[b] = ({16{shift[b]}} & {value[b], above_modes[3:1]}) | ({16{!shift[b]}} & above_modes);
     end
   end
 
-  // node and probability of the next bin
+  // bin loop
+  logic        step;
+  logic        push;
+  logic        read_request;
+  logic        write_request;
+
+  assign record_valid = handoff && (stored || !write_needed);
+  assign push         = record_valid && record_ready;
+
+  // The chroma mode waits for the next MB's above modes, and the first bin
+  // of an MB waits for the hand-off of the one before.
+  assign bool_decode = running && (!handoff || push) && !(symbol == SYMBOL_UVMODE && read_needed && !fetched);
+  assign bool_prob   = prob_q;
+  assign step        = bool_decode && bool_ready;
+
   always_ff @(posedge clk) begin
-    if (state == STATE_SETUP) begin
-      node <= 5'd0;
-      case (symbol)
-        SYMBOL_SEGMENT: begin
-          probs  <= {48'd0, segment_probs};
-          prob_q <= segment_probs[0];
-        end
-        SYMBOL_SKIP: begin
-          prob_q <= skip_prob;
-        end
-        SYMBOL_BMODE: begin
-          probs  <= bmode_probs;
-          prob_q <= bmode_probs[7:0];
-        end
-        default: begin
-          probs  <= fixed_probs;
-          prob_q <= fixed_probs[7:0];
-        end
-      endcase
-    end else if (step && !leaf) begin
-      node   <= chosen[4:0];
-      prob_q <= bool_bin ? next_prob1 : next_prob0;
+    if (rst || frame_start) begin
+      running <= 1'b0;
+      handoff <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      handoff <= 1'b0;
+    end else if (step) begin
+      running <= !(mb_end[bool_bin] && last_mb);
+      handoff <= mb_end[bool_bin];
+    end else if (push) begin
+      handoff <= 1'b0;
     end
   end
 
-  // decoded symbols
   always_ff @(posedge clk) begin
-    if (state == STATE_MB_WAIT) begin
+    if (start) begin
+      symbol    <= first_symbol;
+      node      <= 4'd0;
+      prob_q    <= first_prob;
+      sub_block <= 4'd0;
+    end else if (step) begin
+      symbol    <= next_symbol[bool_bin];
+      node      <= next_node[bool_bin];
+      prob_q    <= next_prob[bool_bin];
+      sub_block <= next_sub_block[bool_bin];
+    end
+  end
+
+  // Decoded symbols. Every bin writes its outcome's value, so the leaf bin
+  // leaves the mode itself. The record is taken at the edge where the next
+  // MB's first bin lands.
+  always_ff @(posedge clk) begin
+    if (start) begin
       segment <= 2'd0;
       skip    <= 1'b0;
-    end else if (state == STATE_SETUP && symbol == SYMBOL_UVMODE && ymode != B_PRED) begin
-      bmodes <= {16{implied}};
-    end else if (step && leaf) begin
+    end else if (step) begin
       case (symbol)
-        SYMBOL_SEGMENT: segment <= chosen[1:0];
+        SYMBOL_SEGMENT: segment <= value[bool_bin][1:0];
         SYMBOL_SKIP:    skip <= bool_bin;
-        SYMBOL_YMODE:   ymode <= chosen[2:0];
-        SYMBOL_BMODE:   bmodes[sub_block] <= chosen[3:0];
-        default:        uvmode <= chosen[1:0];
+        SYMBOL_YMODE:   ymode <= value[bool_bin][2:0];
+        SYMBOL_BMODE:   bmodes[sub_block] <= value[bool_bin];
+        default:        uvmode <= value[bool_bin][1:0];
       endcase
+      if (symbol == SYMBOL_YMODE)
+        bmodes <= {16{implied[bool_bin]}};
     end
   end
 
   // MB record
-  assign record_valid   = state == STATE_PUSH && !write_pending;
   assign record.mb_x    = mb_x;
   assign record.mb_y    = mb_y;
   assign record.segment = segment;
@@ -286,16 +366,11 @@ module mode_parser
 
   always_ff @(posedge clk) begin
     if (start) begin
-      mb_x       <= '0;
-      mb_y       <= '0;
-      left_modes <= '0;
+      mb_x <= '0;
+      mb_y <= '0;
     end else if (push) begin
       mb_x <= next_x;
       mb_y <= next_y;
-      if (last_column)
-        left_modes <= '0;
-      else
-        left_modes <= {bmodes[15], bmodes[11], bmodes[7], bmodes[3]};
     end
   end
 
@@ -306,64 +381,50 @@ module mode_parser
       done <= 1'b1;
   end
 
-  // above context: read one MB ahead, write back when the MB is done
-  // In a one-MB-wide image the next MB's read would come before this MB's
-  // write, so no read is made and the written word is forwarded instead.
+  // mode contexts
+  always_ff @(posedge clk) begin
+    if (start) begin
+      left_modes  <= '0;
+      above_modes <= '0;
+    end else if (step) begin
+      if (symbol == SYMBOL_UVMODE)
+        left_modes <= last_column ? '0 : {bmodes[15], bmodes[11], bmodes[7], bmodes[3]};
+      above_modes <= next_above[bool_bin];
+    end
+  end
+
+  // above-context memory: this MB's write first, then the next MB's read
+  assign write_request = write_needed && !stored && (handoff || (running && symbol == SYMBOL_UVMODE));
+  assign read_request  = read_needed && running && !fetched && !read_wait;
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      above_next_valid <= 1'b0;
-      read_pending     <= 1'b0;
-      read_wait        <= 1'b0;
-      write_pending    <= 1'b0;
+      fetched   <= 1'b0;
+      read_wait <= 1'b0;
+      stored    <= 1'b0;
     end else begin
-      if (start) begin
-        above_next_valid <= 1'b1;
-      end else if (state == STATE_MB_WAIT && above_next_valid) begin
-        above_next_valid <= !last_mb && next_y == '0;
-        read_pending     <= !last_mb && next_y != '0 && mb_cols_m1 != '0;
-      end else if (read_wait) begin
-        above_next_valid <= 1'b1;
-      end else if (push && mb_cols_m1 == '0 && !last_mb) begin
-        above_next_valid <= 1'b1;
-      end
-
-      if (push && mb_cols_m1 != '0 && mb_y != mb_rows_m1)
-        write_pending <= 1'b1;
-      else if (actx_gnt && write_pending)
-        write_pending <= 1'b0;
-
-      if (actx_gnt && !write_pending)
-        read_pending <= 1'b0;
-      read_wait <= actx_gnt && !write_pending;
+      read_wait <= actx_gnt && !write_request;
+      if (push)
+        fetched <= 1'b0;
+      else if (read_wait)
+        fetched <= 1'b1;
+      if (push)
+        stored <= 1'b0;
+      else if (actx_gnt && write_request)
+        stored <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start)
-      above_next <= 16'd0;
-    else if (state == STATE_MB_WAIT && above_next_valid)
-      above_next <= 16'd0;
-    else if (read_wait)
+    if (read_wait)
       above_next <= actx_rdata[15:0];
-    else if (push && mb_cols_m1 == '0)
-      above_next <= bmodes[15:12];
-
-    if (state == STATE_MB_WAIT && above_next_valid) begin
-      above_modes <= above_next;
-      read_addr   <= {1'b1, next_x};
-    end
-
-    if (push) begin
-      write_addr <= {1'b1, mb_x};
-      write_data <= bmodes[15:12];
-    end
   end
 
-  assign actx_req   = write_pending || read_pending;
-  assign actx_we    = write_pending;
-  assign actx_addr  = write_pending ? write_addr : read_addr;
-  assign actx_wdata = {16'd0, write_data};
+  assign actx_req   = write_request || read_request;
+  assign actx_we    = write_request;
+  assign actx_addr  = {1'b1, write_request ? mb_x : next_x};
+  assign actx_wdata = {16'd0, bmodes[15:12]};
 
-  assign busy = state != STATE_IDLE || read_pending || read_wait || write_pending || start;
+  assign busy = running || handoff || read_wait || start;
 
 endmodule
