@@ -93,15 +93,16 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
+   "+test=mode_bins",
    "+test=modes",
    "+test=partitions",
    "+test=wide",
-   "+test=small",
    "+test=alpha_methods",
-   "+test=alpha_errors",
+   "+test=alpha_recovery",
    "+test=header_errors",
    "+test=core_reset",
    "+test=fabric_reset",
+   "+test=late_answer",
    "+test=backpressure"
   ]
  },

@@ -7,6 +7,9 @@ from . import alpha as alpha_filters
 from .vp8_decoder import decode_frame, DecodeError, ERR_NONE
 from .webp_container import read_webp, alpha_header
 
+# compressed stream data packet type
+PKT_DATA = 0x02
+
 # pixel stream packet types and tuser bits
 PKT_PIX_Y = 0x10
 PKT_PIX_UV = 0x11
@@ -202,8 +205,19 @@ def frame_done_beat(result, unknown_packets=0, cycles=0):
     return Beat(tdata, 0xFFFF, TUSER_HEADER | TUSER_STATUS, 1)
 
 
-def request_sequence(frame_bytes):
-    """Requests (tag, offset, length) of a simple policy in MB order, for information only."""
+def request_beat(tag, offset, length, frame_number):
+    """Data request status beat."""
+    tdata = PKT_REQUEST | (tag << 8) | (length << 16) | ((frame_number & 255) << 24) | (offset << 32)
+    return Beat(tdata, 0xFFFF, TUSER_HEADER | TUSER_STATUS, 1)
+
+
+def answer_header(request):
+    """Header beat of the data packet that answers a request beat: bits [63:8] are copied."""
+    return (request.tdata & 0xFFFFFFFFFFFFFF00) | PKT_DATA
+
+
+def request_sequence(frame_bytes, frame_number=0):
+    """Request beats of a simple policy in MB order, for information only."""
     # The mode parser reads the header and first partition 64 bytes at a time.
     # The token decoder asks for its row's partition at each row start, on
     # buffer (row mod 2), and refills 64 bytes at a time as it consumes them.
@@ -219,14 +233,14 @@ def request_sequence(frame_bytes):
         upto = min(upto, header_end)
         while mode_requested[0] < upto:
             length = min(REQUEST_BYTES, header_end - mode_requested[0])
-            requests.append((0, mode_requested[0], length))
+            requests.append(request_beat(0, mode_requested[0], length, frame_number))
             mode_requested[0] += length
 
     def need_tokens(part, tag, upto):
         upto = min(upto, part_end[part])
         while part_requested[part] < upto:
             length = min(REQUEST_BYTES, part_end[part] - part_requested[part])
-            requests.append((tag, part_requested[part], length))
+            requests.append(request_beat(tag, part_requested[part], length, frame_number))
             part_requested[part] += length
 
     need_mode(1)
@@ -245,13 +259,14 @@ def main():
     parser = argparse.ArgumentParser(description='Print the engine model outputs of a WebP file.')
     parser.add_argument('webp')
     parser.add_argument('--requests', action='store_true', help='print the request sequence')
+    parser.add_argument('--frame-number', type=int, default=0, help='frame number of the requests')
     parser.add_argument('--beats', action='store_true', help='print the pixel beats')
     args = parser.parse_args()
 
     frame_bytes, alpha_chunk = read_webp(open(args.webp, 'rb').read())
     if args.requests:
-        for tag, offset, length in request_sequence(frame_bytes):
-            print('tag %d offset %d length %d' % (tag, offset, length))
+        for request in request_sequence(frame_bytes, args.frame_number):
+            print('%s answer %016x' % (request.hex(), answer_header(request)))
     if args.beats:
         alpha_stream = None
         method = 0

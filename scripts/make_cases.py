@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generate the test images of tests/cases from seeded synthetic content."""
+"""Generate the test images of tests/cases from seeded synthetic content, and one key frame written bin by bin."""
 
 import argparse
 import os
@@ -13,6 +13,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 
 from model import alpha as alpha_filters  # noqa: E402
+from model import vp8_tables as T  # noqa: E402
+from model.bool_encoder import BoolEncoder  # noqa: E402
 from model.repartition import repartition  # noqa: E402
 from model.vp8_decoder import decode_frame  # noqa: E402
 from model.vp8_tables import B_PRED, B_VE_PRED, B_LD_PRED, B_VL_PRED  # noqa: E402
@@ -209,6 +211,8 @@ CASES = [
     ('alpha_vertical_48x32', 'edges', 48, 32, 24, '-q 60', 'alpha method 2 ramp'),
     ('alpha_gradient_40x40', 'smooth', 40, 40, 25, '-q 60', 'alpha method 3 checker'),
     ('alpha_ramp_256x128', 'smooth', 256, 128, 61, '-q 85 -alpha_method 0 -alpha_filter none', 'alpha ramp'),
+    ('alpha_gradient_64x32', 'smooth', 64, 32, 62, '-q 60', 'alpha method 3 ramp'),
+    ('alpha_small_32x16', 'mixed', 32, 16, 63, '-q 60', 'alpha method 2 checker'),
     ('width_2064x16', 'smooth', 2064, 16, 26, '-q 50', 'expect 2'),
 ]
 
@@ -220,6 +224,7 @@ PATCHED_CASES = [
     ('err_height_zero', 'gradient_32x32_q5', 'height field set to 0', 2, 0),
     ('err_part_table', 'parts4_48x80', 'first entry of the partition size table set to 0xffffff', 3, 0),
     ('err_truncated', 'mixed_64x64_seg4', 'frame cut 4 bytes before the end of the first partition', 3, 0),
+    ('err_truncated_alpha', 'alpha_small_32x16', 'frame cut 4 bytes before the end of the first partition', 3, 0),
     ('warn_short_tokens', 'mixed_16x48', 'last 40% of the only token partition cut off', 0, 1),
 ]
 
@@ -233,6 +238,132 @@ SHORT_PARTITION_CASES = [
     ('mid0_32x64', 'mixed', 32, 64, 43, '-q 60', 4, 1, 0, 1),
     ('skiprow0_64x32', 'sparse', 64, 32, 44, '-q 0 -m 2', 2, 1, 0, 1),
 ]
+
+
+# frames written bin by bin with the model's bool encoder
+
+def tree_path(tree, value):
+    """(node index, bin) pairs from the root of a tree in the format's array form to leaf value."""
+    def walk(index):
+        for bit in (0, 1):
+            entry = tree[index + bit]
+            if entry > 0:
+                rest = walk(entry)
+                if rest is not None:
+                    return [(index, bit)] + rest
+            elif -entry == value:
+                return [(index, bit)]
+        return None
+    return walk(0)
+
+
+def write_tree(encoder, tree, probs, value):
+    for index, bit in tree_path(tree, value):
+        encoder.write_bool(probs[index >> 1], bit)
+
+
+def write_literal(encoder, value, bits):
+    for i in reversed(range(bits)):
+        encoder.write_bool(128, (value >> i) & 1)
+
+
+def write_flagged_signed(encoder, value, bits):
+    write_literal(encoder, int(value != 0), 1)
+    if value != 0:
+        write_literal(encoder, abs(value), bits)
+        write_literal(encoder, int(value < 0), 1)
+
+
+# Every MB is B_PRED with sixteen B_HU_PRED sub-blocks (seven bins each), TM_PRED
+# chroma, two segment bins and a skip flag, which gives 119 mode bins an MB and
+# no token at all.
+MODE_BINS_SEGMENT_QUANT = [0, 6, -6, 12]
+MODE_BINS_SEGMENT_LEVEL = [0, -8, 6, 14]
+MODE_BINS_SEGMENT_PROBS = [128, 128, 128]
+MODE_BINS_SKIP_PROB = 16
+
+
+def mode_bins_frame(w, h):
+    """Key frame payload of the mode-bin throughput case."""
+    mb_cols = (w + 15) >> 4
+    mb_rows = (h + 15) >> 4
+    encoder = BoolEncoder()
+
+    # colour space, clamping, segmentation with map and delta data
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, 1, 1)
+    write_literal(encoder, 1, 1)
+    write_literal(encoder, 1, 1)
+    write_literal(encoder, 0, 1)
+    for value in MODE_BINS_SEGMENT_QUANT:
+        write_flagged_signed(encoder, value, 7)
+    for value in MODE_BINS_SEGMENT_LEVEL:
+        write_flagged_signed(encoder, value, 6)
+    for prob in MODE_BINS_SEGMENT_PROBS:
+        write_literal(encoder, 1, 1)
+        write_literal(encoder, prob, 8)
+
+    # normal loop filter at level 24, sharpness 3, no deltas, one token partition
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, 24, 6)
+    write_literal(encoder, 3, 3)
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, 0, 2)
+
+    # quantiser index 40 without deltas, no probability update, skip flags on
+    write_literal(encoder, 40, 7)
+    for _ in range(5):
+        write_literal(encoder, 0, 1)
+    write_literal(encoder, 0, 1)
+    for plane in T.COEF_UPDATE_PROBS:
+        for band in plane:
+            for context in band:
+                for prob in context:
+                    encoder.write_bool(prob, 0)
+    write_literal(encoder, 1, 1)
+    write_literal(encoder, MODE_BINS_SKIP_PROB, 8)
+
+    # MB modes
+    above_bmodes = [[T.B_DC_PRED] * 4 for _ in range(mb_cols)]
+    for mb_y in range(mb_rows):
+        left_bmodes = [T.B_DC_PRED] * 4
+        for mb_x in range(mb_cols):
+            write_tree(encoder, T.MB_SEGMENT_TREE, MODE_BINS_SEGMENT_PROBS, (mb_x + 2 * mb_y) & 3)
+            encoder.write_bool(MODE_BINS_SKIP_PROB, 1)
+            write_tree(encoder, T.KF_YMODE_TREE, T.KF_YMODE_PROBS, T.B_PRED)
+            for b in range(16):
+                above = above_bmodes[mb_x][b] if b < 4 else T.B_HU_PRED
+                left = left_bmodes[b >> 2] if (b & 3) == 0 else T.B_HU_PRED
+                write_tree(encoder, T.BMODE_TREE, T.KF_BMODE_PROBS[above][left], T.B_HU_PRED)
+            above_bmodes[mb_x] = [T.B_HU_PRED] * 4
+            left_bmodes = [T.B_HU_PRED] * 4
+            write_tree(encoder, T.UV_MODE_TREE, T.KF_UV_MODE_PROBS, T.TM_PRED)
+    first = encoder.flush()
+    tokens = BoolEncoder().flush()
+
+    # key frame, version 0, shown
+    tag = (1 << 4) | (len(first) << 5)
+    header = bytes([tag & 255, (tag >> 8) & 255, tag >> 16, 0x9d, 0x01, 0x2a,
+                    w & 255, w >> 8, h & 255, h >> 8])
+    return header + first + tokens
+
+
+# the frame written from scratch: name, size, alpha method and plane, seed
+MODE_BINS_CASE = ('mode_bins_256x64', 256, 64, 1, 'disc', 64)
+
+
+def check_mode_bins(name, data):
+    """Every MB must take 119 mode bins and no token bin, and all four segments must occur."""
+    frame = decode_frame(read_webp(data)[0], keep_traces=True)
+    for mb in frame.mbs:
+        if mb.mode_bins != 119 or mb.token_bins != 0 or not mb.skip:
+            raise SystemExit('%s: MB (%d, %d) has %d mode bins and %d token bins'
+                             % (name, mb.mb_x, mb.mb_y, mb.mode_bins, mb.token_bins))
+        if mb.ymode != B_PRED or mb.bmodes != [T.B_HU_PRED] * 16 or mb.uvmode != T.TM_PRED:
+            raise SystemExit('%s: MB (%d, %d) has other modes' % (name, mb.mb_x, mb.mb_y))
+    if {mb.segment for mb in frame.mbs} != {0, 1, 2, 3} or frame.warning:
+        raise SystemExit('%s: segments or warning not as written' % name)
 
 
 def run(command):
@@ -291,7 +422,7 @@ def patch(data, name):
         first_size = (frame[0] | (frame[1] << 8) | (frame[2] << 16)) >> 5
         start = 10 + first_size
         frame[start:start + 3] = b'\xff\xff\xff'
-    elif name == 'err_truncated':
+    elif name in ('err_truncated', 'err_truncated_alpha'):
         first_size = (frame[0] | (frame[1] << 8) | (frame[2] << 16)) >> 5
         frame = frame[:10 + first_size - 4]
     elif name == 'warn_short_tokens':
@@ -356,6 +487,15 @@ def main():
             after = 'partitions %d, size of partition %d set to %d' % (count, index, keep)
             short_lines.append('%s | %s %dx%d seed %d | %s | %s | 0 | %d'
                                % (name, kind, w, h, seed, options, after, warning))
+
+    name, w, h, method, kind, seed = MODE_BINS_CASE
+    plane = alpha_plane(kind, w, h, seed)
+    chunk = bytes([method << 2]) + alpha_filters.apply_filter(method, plane, w, h)
+    made[name] = write_webp(mode_bins_frame(w, h), w, h, chunk)
+    check_mode_bins(name, made[name])
+    lines.append('%s | B_PRED, sixteen B_HU_PRED, TM_PRED chroma %dx%d | - | '
+                 'written by the bool encoder, four segments, every MB skipped, alpha method %d %s seed %d | 0 | 0'
+                 % (name, w, h, method, kind, seed))
 
     for name, source, description, error, warning in PATCHED_CASES:
         made[name] = patch(made[source], name)

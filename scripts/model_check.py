@@ -88,7 +88,7 @@ def check_case(name, expected_error, expected_warning, work):
                 return False, 'model error %d, expected %d' % (error.code, expected_error)
         return True, 'error %d (dwebp %s)' % (expected_error, 'decodes it' if dwebp_ok else 'rejects it')
 
-    frame = decode_frame(frame_bytes)
+    frame = decode_frame(frame_bytes, keep_traces=True)
     if frame.warning != bool(expected_warning):
         return False, 'model warning %d, expected %d' % (frame.warning, expected_warning)
     if not dwebp_ok:
@@ -131,10 +131,10 @@ def check_case(name, expected_error, expected_warning, work):
         notes.append('alpha method %d' % method)
 
     header = frame.header
-    notes.insert(0, '%dx%d, %d MBs, %d partitions, %s filter level %d sharpness %d'
+    notes.insert(0, '%dx%d, %d MBs, %d partitions, %s filter level %d sharpness %d, up to %d mode bins an MB'
                  % (frame.width, frame.height, frame.mb_cols * frame.mb_rows, header.num_parts,
                     'simple' if header.filter_simple else 'normal', header.filter_level,
-                    header.sharpness))
+                    header.sharpness, max(mb.mode_bins for mb in frame.mbs)))
     if frame.warning:
         notes.append('warning set')
     return True, ', '.join(notes)

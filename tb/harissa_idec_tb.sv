@@ -1,12 +1,9 @@
 `timescale 1ns/1ps
 
 // Top-level testbench of harissa_idec
-//
-// Runs (+test=NAME, vectors from tb/vectors/, +cases=A,B to replace the default cases):
-//   workload, modes, partitions, wide, small, alpha_methods
-//   alpha_errors, header_errors, core_reset, fabric_reset, backpressure
-// Options: +seed=N, +trace (requests, answers, frame done), +vectors=DIR
-module harissa_idec_tb;
+module harissa_idec_tb #(
+  parameter int LANES = 2
+);
 
   localparam int FRAME_BYTES_MAX = 1 << 20;
   localparam int ALPHA_BYTES_MAX = 1 << 20;
@@ -42,6 +39,19 @@ module harissa_idec_tb;
   // (two synchroniser stages and the synchronous reset, plus one).
   localparam int POWER_ON_EDGES = 4;
 
+  // Frame numbers step by an odd amount, so that they run through all 256
+  // values. The second frame of a run gets 0 and many get values above 127.
+  localparam logic [7:0] FIRST_FRAME_NUMBER = 8'had;
+  localparam logic [7:0] FRAME_NUMBER_STEP  = 8'h53;
+
+  // stage budget of the specification, and the mode bins of its test case
+  localparam int STAGE_BUDGET_X_LANES = 512;
+  localparam int MODE_BINS_PER_MB     = 119;
+
+  // fabric cycles that the host waits in the directed recovery cases
+  localparam int HOLD_CYCLES  = 3000;
+  localparam int STALL_CYCLES = 300;
+
   // Both resets are asserted from time 0, ahead of the first clock edge.
   logic          clk_core = 1'b0;
   logic          clk_fabric = 1'b0;
@@ -71,7 +81,15 @@ module harissa_idec_tb;
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
+  // Sign-off runs the design with its own parameters, so LANES reaches the
+  // design only in builds that define BENCH_SETS_LANES (make bench-lanes4).
+`ifdef BENCH_SETS_LANES
+  harissa_idec #(
+    .LANES (LANES)
+  ) dut (
+`else
   harissa_idec dut (
+`endif
     .clk_core            (clk_core),
     .clk_fabric          (clk_fabric),
     .rst_core_n          (rst_core_n),
@@ -159,27 +177,31 @@ module harissa_idec_tb;
   int     cycles_per_mb_limit = 2000;
   bit     trace = 1'b0;
 
-  // vectors of the loaded case
+  // vectors of the loaded case, and the bytes of a closed frame that the host answers late
   logic [7:0]   frame_bytes [0:FRAME_BYTES_MAX-1];
+  logic [7:0]   stale_bytes [0:FRAME_BYTES_MAX-1];
   logic [7:0]   alpha_bytes [0:ALPHA_BYTES_MAX-1];
   logic [151:0] pixel_beats [0:PIXEL_BEATS_MAX-1];
   logic [31:0]  meta [0:15];
   string        loaded_case = "";
 
   // current frame
-  string  frame_label = "";
-  int     frame_number = 0;
-  int     frame_length = 0;
-  bit     frame_alpha = 1'b0;
-  int     frame_method = 0;
-  int     alpha_beats = 0;
-  int     alpha_last_beat = 0;
-  int     expect_beats = 0;
-  int     expect_error = 0;
-  int     expect_mbs = 0;
-  int     expect_warning = 0;
-  int     expect_unknown = 0;
-  bit     loose_alpha = 1'b0;
+  string      frame_label = "";
+  int         frames_started = 0;
+  logic [7:0] frame_number = '0;
+  logic [7:0] next_frame_number = FIRST_FRAME_NUMBER;
+  int         frame_length = 0;
+  bit         frame_alpha = 1'b0;
+  int         frame_method = 0;
+  int         alpha_beats = 0;
+  int         alpha_last_beat = 0;
+  int         frame_plane = -1;
+  int         expect_beats = 0;
+  int         expect_error = 0;
+  int         expect_mbs = 0;
+  int         expect_warning = 0;
+  int         expect_unknown = 0;
+  bit         loose_alpha = 1'b0;
 
   // pixel stream checker
   bit     failed = 1'b0;
@@ -223,29 +245,64 @@ module harissa_idec_tb;
   longint steady_fabric_cycles = 0;
   longint steady_beats = 0;
 
-  // host
-  logic [63:0] answer_queue [$];
+  // host, compressed stream
+  // An answer entry is {bytes of the stale frame, header}.
+  logic [64:0] answer_queue [$];
   longint      answer_due [$];
   logic [72:0] control_queue [$];
   bit          host_hold = 1'b0;
+  bit          answers_held = 1'b0;
   longint      cmp_pause_until = 0;
   int          fabric_resets = 0;
   bit          pixel_hold = 1'b0;
   bit          no_gap_next = 1'b0;
   int          cmp_state = STREAM_IDLE;
   int          cmp_beats_left = 0;
-  int          alpha_state = STREAM_IDLE;
-  int          alpha_planes_pending = 0;
-  int          alpha_taken = 0;
   longint      config_taken_cycle = 0;
+
+  // requests of the current frame, and answers kept back for a later frame
+  int          frame_requests = 0;
+  logic [63:0] first_request = '0;
+  logic [63:0] last_request = '0;
+  longint      withhold_from_offset = -1;
+  bit          hold_answers_at_frame_done = 1'b0;
+  logic [63:0] stale_answers [$];
+  bit          stale_after_request = 1'b0;
+
+  // Requests whose answer has not been taken whole, oldest first. A reset or
+  // a hand-over to the stale answers starts a new owed generation, so that an
+  // answer already on its way does not retire a request of the next frame.
+  logic [63:0] owed_requests [$];
+  int          owed_generation = 0;
+  logic [63:0] owed_at_done [$];
+
+  // A request is known by its offset, length and tag, and by how many equal
+  // requests of its frame came before it, since a restarted buffer may ask
+  // for the same bytes again.
+  logic [47:0] frame_token_keys [$];
+  logic [47:0] last_token_key = '0;
+  int          last_token_count = 0;
+  logic [47:0] withhold_key = '0;
+  int          withhold_count = 0;
+
+  // host, alpha stream
+  // A queued beat is {tlast, data}. A plane is queued when its configuration
+  // packet is taken, and the host sends the queue in order unless alpha_hold
+  // is set. alpha_taken counts the beats taken of the plane in progress.
+  logic [32:0] alpha_queue [$];
+  bit          alpha_hold = 1'b0;
+  int          alpha_state = STREAM_IDLE;
+  int          alpha_planes_queued = 0;
+  int          alpha_planes_done = 0;
+  int          alpha_taken = 0;
 
   // The simulation runs on to the end of the time step after $finish, so a
   // failure is latched and later lines must not print a pass.
   task automatic fail(input string message);
     if (failed) return;
     failed = 1'b1;
-    $display("%t fabric cycle %0d: test %s, frame %0d (%s), pixel beat %0d: %s",
-             $realtime, fabric_cycles, test_name, frame_number, frame_label, beat_index, message);
+    $display("%t fabric cycle %0d: test %s, frame %0d number %0d (%s), pixel beat %0d: %s",
+             $realtime, fabric_cycles, test_name, frames_started, frame_number, frame_label, beat_index, message);
     $display("BENCH FAIL");
     $finish;
   endtask
@@ -289,34 +346,45 @@ module harissa_idec_tb;
     loaded_case = name;
   endtask
 
+  task automatic plane_beats(input string name, output int beats);
+    if (name != loaded_case) load_case(name);
+    beats = meta[5] / 4;
+  endtask
+
   // frame sequence
-  // A frame with its alpha plane cut short ends with the alpha framing error.
-  task automatic begin_frame(input string name, input bit cut_alpha);
+  // A frame whose alpha plane is sent beats_short beats short gets its tlast
+  // early and ends with the alpha framing error.
+  task automatic begin_frame(input string name, input int beats_short);
     logic [63:0] config_beat;
     if (name != loaded_case) load_case(name);
-    frame_number++;
+    frames_started++;
+    frame_number = next_frame_number;
+    next_frame_number = next_frame_number + FRAME_NUMBER_STEP;
     frame_label = name;
     frame_length = meta[0];
     frame_alpha = meta[3] != 0;
     frame_method = meta[4];
     alpha_beats = meta[5] / 4;
     alpha_last_beat = alpha_beats - 1;
+    frame_plane = -1;
     expect_beats = meta[6];
     expect_error = meta[7];
     expect_mbs = meta[8];
     expect_warning = meta[9];
     expect_unknown = 0;
     loose_alpha = 1'b0;
-    if (cut_alpha) begin
-      if (!frame_alpha || alpha_beats < 8) fail({"case ", name, " has no alpha plane to cut short"});
-      alpha_last_beat = alpha_beats / 3 + 1;
+    if (beats_short != 0) begin
+      if (!frame_alpha || beats_short >= alpha_beats) fail({"case ", name, " has no alpha plane to cut short"});
+      alpha_last_beat = alpha_beats - 1 - beats_short;
       expect_error = 4;
       loose_alpha = 1'b1;
-      frame_label = {name, ", alpha cut short"};
+      frame_label = $sformatf("%s, alpha tlast %0d beats early", name, beats_short);
     end
     frame_done_seen = 1'b0;
     alpha_headers = 0;
-    if (alpha_state == STREAM_IDLE) alpha_taken = 0;
+    frame_requests = 0;
+    frame_token_keys.delete();
+    last_token_count = 0;
     if (reset_status_due) begin
       new_frame_waiting = 1'b1;
     end else begin
@@ -324,8 +392,11 @@ module harissa_idec_tb;
       beat_index = 0;
       in_packet = 1'b0;
     end
-    config_beat = {frame_length[31:0], 21'd0, frame_alpha, frame_method[1:0], TYPE_CONFIG};
+    config_beat = {frame_length[31:0], frame_number, 13'd0, frame_alpha, frame_method[1:0], TYPE_CONFIG};
     control_queue.push_back({1'b1, 8'hff, config_beat});
+    if (trace)
+      note($sformatf("fabric cycle %0d: frame %0d (%s) has number %0d", fabric_cycles, frames_started,
+                     frame_label, frame_number));
     watch(20000 + longint'(meta[8]) * cycles_per_mb_limit, {"frame done of ", frame_label});
   endtask
 
@@ -337,12 +408,12 @@ module harissa_idec_tb;
   task automatic wait_host_idle();
     watch(20000, "host idle");
     while (answer_queue.size() != 0 || control_queue.size() != 0 || cmp_state != STREAM_IDLE
-           || alpha_planes_pending != 0 || alpha_state != STREAM_IDLE)
+           || alpha_queue.size() != 0 || alpha_state != STREAM_IDLE)
       @(posedge clk_fabric);
   endtask
 
-  task automatic run_frame(input string name, input bit cut_alpha);
-    begin_frame(name, cut_alpha);
+  task automatic run_frame(input string name, input int beats_short);
+    begin_frame(name, beats_short);
     wait_frame_done();
     wait_host_idle();
   endtask
@@ -357,6 +428,10 @@ module harissa_idec_tb;
     if (frame_done_seen) fail("frame ended before the planned mid-frame event");
   endtask
 
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_fabric);
+  endtask
+
   task automatic send_query();
     queries_open++;
     control_queue.push_back({1'b1, 8'hff, 56'd0, TYPE_QUERY});
@@ -369,16 +444,66 @@ module harissa_idec_tb;
     control_queue.push_back({1'b1, 8'h0f, 64'h0000000021000003});
   endtask
 
-  // A reset is placed only after the alpha plane has started, since the
-  // engine would take an untouched plane as the next frame's.
+  // The plane of the current frame has started, or has ended, at the alpha port.
   function automatic bit alpha_started();
-    return !frame_alpha || (alpha_planes_pending == 0 && alpha_taken >= 1);
+    if (!frame_alpha) return 1'b1;
+    if (frame_plane < 0) return 1'b0;
+    return alpha_planes_done > frame_plane || (alpha_planes_done == frame_plane && alpha_taken >= 1);
   endfunction
 
+  function automatic bit alpha_plane_taken();
+    return frame_plane >= 0 && alpha_planes_done > frame_plane;
+  endfunction
+
+  function automatic int frame_alpha_taken();
+    if (frame_plane < 0 || alpha_planes_done < frame_plane) return 0;
+    if (alpha_planes_done > frame_plane) return alpha_last_beat + 1;
+    return alpha_taken;
+  endfunction
+
+  // late answers
+  task automatic load_stale(input string name);
+    $readmemh({vector_dir, name, ".frame.hex"}, stale_bytes);
+  endtask
+
+  // The answers that the host still owes become stale answers of the current
+  // frame, or, if none is owed, a second copy of the frame's last answer.
+  task automatic keep_owed_answers();
+    stale_answers.delete();
+    foreach (answer_queue[i]) stale_answers.push_back(answer_queue[i][63:0]);
+    answer_queue.delete();
+    answer_due.delete();
+    forget_owed();
+    if (stale_answers.size() == 0) begin
+      stale_answers.push_back({last_request[63:8], TYPE_DATA});
+      note($sformatf("no answer owed by frame number %0d (%s), its last answer is sent again", frame_number,
+                     frame_label));
+    end
+    load_stale(loaded_case);
+    note($sformatf("%0d stale answers of frame number %0d (%s) kept back, the first for %0d bytes at %0d with tag %0d",
+                   stale_answers.size(), frame_number, frame_label, stale_answers[0][23:16], stale_answers[0][63:32],
+                   stale_answers[0][15:8]));
+  endtask
+
+  // A stale answer sent now, with no frame open; the host waits until it has gone.
+  task automatic send_stale_now(input logic [63:0] header);
+    note($sformatf("fabric cycle %0d: stale answer of frame number %0d, %0d bytes at %0d with tag %0d, while no frame is open",
+                   fabric_cycles, header[31:24], header[23:16], header[63:32], header[15:8]));
+    answer_queue.push_back({1'b1, header});
+    answer_due.push_back(fabric_cycles);
+    wait_host_idle();
+  endtask
+
   // resets
+  function automatic void forget_owed();
+    owed_requests.delete();
+    owed_generation++;
+  endfunction
+
   function automatic void flush_answers();
     answer_queue.delete();
     answer_due.delete();
+    forget_owed();
   endfunction
 
   // Holds the host back until no packet is offered without its first beat
@@ -388,7 +513,7 @@ module harissa_idec_tb;
     while (cmp_state == STREAM_OFFERED) @(posedge clk_fabric);
   endtask
 
-  task automatic core_reset(input int cycles_low);
+  task automatic core_reset(input int cycles_low, input bit release_alpha);
     @(posedge clk_core);
     #0.2;
     if (reset_status_due) fail("core reset planned before the previous reset status");
@@ -406,13 +531,14 @@ module harissa_idec_tb;
     // The rest of an open answer waits until the port has closed, so that it
     // is seen by the engine as the tail of a packet cut by the reset.
     cmp_pause_until = fabric_cycles + CORE_RESET_GRACE + 4;
-    note($sformatf("core reset for %0d core cycles at fabric cycle %0d: pixel packet %s, data answer %s, alpha beat %0d of %0d",
+    note($sformatf("core reset for %0d core cycles at fabric cycle %0d: pixel packet %s, data answer %s, alpha beat %0d of %0d, %0d planes owed",
              cycles_low, fabric_cycles, open_or_closed(in_packet), open_or_closed(cmp_state == STREAM_OPEN),
-             alpha_taken, alpha_last_beat + 1));
+             frame_alpha_taken(), alpha_last_beat + 1, alpha_planes_queued - alpha_planes_done));
     rst_core_n = 1'b0;
     repeat (cycles_low) @(posedge clk_core);
     #0.2;
     rst_core_n = 1'b1;
+    if (release_alpha) alpha_hold = 1'b0;
     reset_quiet_last = fabric_cycles + 2;
     watch(20000, "reset status after a core reset");
   endtask
@@ -423,7 +549,7 @@ module harissa_idec_tb;
     if (reset_status_due) fail("fabric reset planned before the previous reset status");
     note($sformatf("fabric reset for %0d fabric cycles at fabric cycle %0d: pixel packet %s, data answer %s, alpha beat %0d of %0d",
              cycles_low, fabric_cycles, open_or_closed(in_packet), open_or_closed(cmp_state == STREAM_OPEN),
-             alpha_taken, alpha_last_beat + 1));
+             frame_alpha_taken(), alpha_last_beat + 1));
     reset_window = WINDOW_FABRIC;
     reset_status_due = 1'b1;
     reset_expect_core = 1'b0;
@@ -439,7 +565,11 @@ module harissa_idec_tb;
     flush_answers();
     control_queue.delete();
     fabric_resets++;
-    alpha_planes_pending = 0;
+
+    // A fabric reset clears the engine's count of owed alpha planes.
+    alpha_queue.delete();
+    alpha_planes_done = alpha_planes_queued;
+    alpha_taken = 0;
     pixel_hold = 1'b1;
     rst_fabric_n = 1'b0;
     repeat (cycles_low) @(posedge clk_fabric);
@@ -451,40 +581,108 @@ module harissa_idec_tb;
   endtask
 
   // pixel stream checks
+  task automatic take_request(input logic [127:0] data);
+    logic [7:0]  tag;
+    logic [7:0]  length;
+    logic [7:0]  number;
+    logic [31:0] offset;
+    logic [47:0] key;
+    int          count;
+    int          delay;
+    tag = data[15:8];
+    length = data[23:16];
+    number = data[31:24];
+    offset = data[63:32];
+    if (data[127:64] !== '0)
+      fail($sformatf("request with reserved bits set: %h", data));
+    if (tag > 8'd2 || length == 8'd0 || length > 8'd64)
+      fail($sformatf("request with tag %0d and length %0d", tag, length));
+
+    // requests of the frame that the core reset has ended
+    if (reset_window == WINDOW_CORE)
+      return;
+    if (reset_status_due)
+      fail("request before the reset status");
+    if (!frame_open)
+      fail("request outside a frame");
+    if (number != frame_number)
+      fail($sformatf("request carries frame number %0d, the open frame has %0d", number, frame_number));
+    if (longint'(offset) + longint'(length) > longint'(frame_length))
+      fail($sformatf("request of %0d bytes at %0d reaches past the frame length %0d", length, offset, frame_length));
+    if (trace)
+      note($sformatf("fabric cycle %0d: request tag %0d, %0d bytes at %0d, frame number %0d", fabric_cycles, tag,
+                     length, offset, number));
+
+    // Stale answers go out first, so that they meet the open frame's first request.
+    if (stale_after_request) begin
+      note($sformatf("fabric cycle %0d: %0d stale answers of frame number %0d sent after the first request of frame number %0d",
+                     fabric_cycles, stale_answers.size(), stale_answers[0][31:24], frame_number));
+      foreach (stale_answers[i]) begin
+        answer_queue.push_back({1'b1, stale_answers[i]});
+        answer_due.push_back(fabric_cycles);
+      end
+      stale_answers.delete();
+      stale_after_request = 1'b0;
+    end
+
+    if (frame_requests == 0) first_request = data[63:0];
+    last_request = data[63:0];
+    frame_requests++;
+    owed_requests.push_back(data[63:0]);
+    delay = $urandom_range(answer_delay_max, answer_delay_min);
+    answer_queue.push_back({1'b0, data[63:8], TYPE_DATA});
+    answer_due.push_back(fabric_cycles + delay);
+    if (withhold_from_offset >= 0 && longint'(offset) >= withhold_from_offset) begin
+      answers_held = 1'b1;
+      withhold_from_offset = -1;
+      note($sformatf("fabric cycle %0d: answers withheld from the request for %0d bytes at %0d with tag %0d (frame length %0d)",
+                     fabric_cycles, length, offset, tag, frame_length));
+    end
+
+    // token requests
+    if (tag != 8'd0) begin
+      key = {offset, length, tag};
+      count = 1;
+      foreach (frame_token_keys[i])
+        if (frame_token_keys[i] == key) count++;
+      frame_token_keys.push_back(key);
+      last_token_key = key;
+      last_token_count = count;
+      if (withhold_count != 0 && key == withhold_key && count == withhold_count) begin
+        answers_held = 1'b1;
+        withhold_count = 0;
+        note($sformatf("fabric cycle %0d: answers withheld from token request %0d for %0d bytes at %0d with tag %0d",
+                       fabric_cycles, count, length, offset, tag));
+      end
+    end
+  endtask
+
+  function automatic string owed_list();
+    string text;
+    text = "";
+    foreach (owed_requests[i]) begin
+      if (i != 0) text = {text, ", "};
+      text = {text, $sformatf("tag %0d %0d bytes at %0d", owed_requests[i][15:8], owed_requests[i][23:16],
+                              owed_requests[i][63:32])};
+    end
+    return text;
+  endfunction
+
   task automatic take_status(input logic [127:0] data, input logic [15:0] keep, input logic [3:0] user,
                              input logic last);
-    logic [63:0] answer;
-    int          delay;
     if (keep !== 16'hffff || user !== 4'b0011 || last !== 1'b1)
       fail($sformatf("malformed status beat: tkeep %h tuser %b tlast %b", keep, user, last));
     case (data[7:0])
       TYPE_REQUEST: begin
-        if (data[127:64] !== '0)
-          fail($sformatf("request with reserved bits set: %h", data));
-        if (data[15:8] > 8'd2 || data[31:16] == 16'd0 || data[31:16] > 16'd64)
-          fail($sformatf("request with tag %0d and length %0d", data[15:8], data[31:16]));
-        if (reset_window == WINDOW_CORE)
-          return;
-        if (reset_status_due)
-          fail("request before the reset status");
-        if (!frame_open)
-          fail("request outside a frame");
-        if (longint'(data[63:32]) + longint'(data[31:16]) > longint'(frame_length))
-          fail($sformatf("request of %0d bytes at %0d reaches past the frame length %0d",
-                         data[31:16], data[63:32], frame_length));
-        if (trace)
-          note($sformatf("fabric cycle %0d: request tag %0d, %0d bytes at %0d", fabric_cycles, data[15:8],
-                         data[31:16], data[63:32]));
-        answer = {data[63:8], TYPE_DATA};
-        delay = $urandom_range(answer_delay_max, answer_delay_min);
-        answer_queue.push_back(answer);
-        answer_due.push_back(fabric_cycles + delay);
+        take_request(data);
       end
       TYPE_FRAME_DONE: begin
         if (reset_status_due)
           fail("frame done before the reset status");
         if (!frame_open)
           fail("frame done outside a frame");
+        if (frame_alpha && !alpha_plane_taken())
+          fail("frame done before the frame's alpha tlast was taken");
         if (!loose_alpha && beat_index != expect_beats)
           fail($sformatf("frame done after %0d of %0d pixel beats", beat_index, expect_beats));
         if (data[15:8] != expect_error[7:0])
@@ -506,6 +704,14 @@ module harissa_idec_tb;
                          done_cycles_field, core_cycles - config_taken_cycle));
         if (trace)
           note($sformatf("fabric cycle %0d: frame done, %0d core cycles", fabric_cycles, done_cycles_field));
+        if (hold_answers_at_frame_done) begin
+          answers_held = 1'b1;
+          hold_answers_at_frame_done = 1'b0;
+        end
+        owed_at_done = owed_requests;
+        if (owed_requests.size() != 0)
+          note($sformatf("fabric cycle %0d: frame done of frame number %0d (%s) with %0d requests unanswered: %s",
+                         fabric_cycles, frame_number, frame_label, owed_requests.size(), owed_list()));
         frame_open = 1'b0;
         frame_done_seen = 1'b1;
       end
@@ -514,6 +720,8 @@ module harissa_idec_tb;
           fail("capability status without a query");
         if (data[15:8] < 8'd2 || data[15:8] > 8'd8 || data[31:16] != 16'd2048 || data[127:32] !== '0)
           fail($sformatf("capability status %h", data));
+        if (data[15:8] != 8'(LANES))
+          fail($sformatf("capability status reports LANES = %0d, the bench was built for %0d", data[15:8], LANES));
         queries_open--;
         lanes_reported = data[15:8];
       end
@@ -707,32 +915,41 @@ module harissa_idec_tb;
     cmp_beats_left--;
   endtask
 
-  task automatic send_answer(input logic [63:0] header);
+  task automatic send_answer(input logic [64:0] entry);
+    logic [63:0] header;
+    bit          stale;
     int          length;
     int          offset;
     int          beats;
     int          generation;
     bit          taken;
+    int          owed;
     logic [63:0] payload;
     logic [7:0]  keep;
+    header = entry[63:0];
+    stale = entry[64];
     generation = fabric_resets;
-    length = header[31:16];
+    owed = owed_generation;
+    length = header[23:16];
     offset = header[63:32];
     beats = (length + 7) / 8;
     cmp_beats_left = beats + 1;
     cmp_beat(header, 8'hff, 1'b0, generation, taken);
-    if (trace && taken) note($sformatf("fabric cycle %0d: answer tag %0d started", fabric_cycles, header[15:8]));
+    if (trace && taken)
+      note($sformatf("fabric cycle %0d: answer tag %0d, frame number %0d%s, started", fabric_cycles, header[15:8],
+                     header[31:24], stale ? " (stale)" : ""));
     for (int i = 0; i < beats && taken; i++) begin
       payload = '0;
       keep = '0;
       for (int j = 0; j < 8; j++) begin
         if (8 * i + j < length) begin
-          payload[8*j +: 8] = frame_bytes[offset + 8 * i + j];
+          payload[8*j +: 8] = stale ? stale_bytes[offset + 8 * i + j] : frame_bytes[offset + 8 * i + j];
           keep[j] = 1'b1;
         end
       end
       cmp_beat(payload, keep, i == beats - 1, generation, taken);
     end
+    if (taken && !stale && owed == owed_generation && owed_requests.size() != 0) void'(owed_requests.pop_front());
     cmp_state = STREAM_IDLE;
   endtask
 
@@ -758,7 +975,7 @@ module harissa_idec_tb;
     entry = control_packet[0];
     if (taken && control_packet.size() == 1 && entry[7:0] == TYPE_CONFIG) begin
       config_taken_cycle = core_cycles;
-      if (entry[10]) alpha_planes_pending++;
+      if (entry[10]) queue_alpha_plane();
     end
     cmp_state = STREAM_IDLE;
   endtask
@@ -769,7 +986,7 @@ module harissa_idec_tb;
     s_axis_cmp_tkeep = '0;
     s_axis_cmp_tlast = 1'b0;
     forever begin
-      if (!host_hold && answer_queue.size() != 0 && answer_due[0] <= fabric_cycles) begin
+      if (!host_hold && !answers_held && answer_queue.size() != 0 && answer_due[0] <= fabric_cycles) begin
         void'(answer_due.pop_front());
         send_answer(answer_queue.pop_front());
       end else if (!host_hold && control_queue.size() != 0) begin
@@ -781,31 +998,41 @@ module harissa_idec_tb;
   end
 
   // host, alpha stream
-  task automatic send_alpha_plane();
-    int gap;
-    int last_beat;
-    int generation;
+  // The plane of the loaded case, up to the current frame's tlast beat.
+  task automatic queue_alpha_plane();
+    for (int i = 0; i <= alpha_last_beat; i++)
+      alpha_queue.push_back({i == alpha_last_beat,
+                             alpha_bytes[4*i+3], alpha_bytes[4*i+2], alpha_bytes[4*i+1], alpha_bytes[4*i]});
+    frame_plane = alpha_planes_queued;
+    alpha_planes_queued++;
+  endtask
+
+  task automatic send_alpha_beats();
+    int          gap;
+    int          generation;
+    logic [32:0] entry;
     generation = fabric_resets;
-    last_beat = alpha_last_beat;
-    alpha_taken = 0;
-    for (int i = 0; i <= last_beat && fabric_resets == generation; i++) begin
+    while (alpha_queue.size() != 0 && !alpha_hold && fabric_resets == generation) begin
       gap = random_gap(alpha_gap_percent);
       if (gap != 0) s_axis_alpha_tvalid = 1'b0;
       repeat (gap) next_edge();
-      if (fabric_resets != generation) break;
-      s_axis_alpha_tdata = {alpha_bytes[4*i+3], alpha_bytes[4*i+2], alpha_bytes[4*i+1], alpha_bytes[4*i]};
+      if (fabric_resets != generation || alpha_queue.size() == 0) break;
+      entry = alpha_queue[0];
+      s_axis_alpha_tdata = entry[31:0];
       s_axis_alpha_tkeep = 4'hf;
-      s_axis_alpha_tlast = i == last_beat;
+      s_axis_alpha_tlast = entry[32];
       s_axis_alpha_tvalid = 1'b1;
       if (alpha_state == STREAM_IDLE) alpha_state = STREAM_OFFERED;
       do next_edge(); while (!(alpha_valid === 1'b1 && alpha_ready === 1'b1) && fabric_resets == generation);
       if (fabric_resets == generation) begin
-        alpha_state = STREAM_OPEN;
-        alpha_taken++;
+        void'(alpha_queue.pop_front());
+        alpha_state = entry[32] ? STREAM_IDLE : STREAM_OPEN;
+        alpha_taken = entry[32] ? 0 : alpha_taken + 1;
+        if (entry[32]) alpha_planes_done++;
       end
     end
     s_axis_alpha_tvalid = 1'b0;
-    alpha_state = STREAM_IDLE;
+    if (fabric_resets != generation) alpha_state = STREAM_IDLE;
   endtask
 
   initial begin
@@ -815,10 +1042,7 @@ module harissa_idec_tb;
     s_axis_alpha_tlast = 1'b0;
     forever begin
       next_edge();
-      if (alpha_planes_pending != 0) begin
-        alpha_planes_pending--;
-        send_alpha_plane();
-      end
+      if (alpha_queue.size() != 0 && !alpha_hold) send_alpha_beats();
     end
   end
 
@@ -865,44 +1089,60 @@ module harissa_idec_tb;
   endfunction
 
   // test sequences
-  task automatic test_workload();
+  // mb_cycles counts core cycles from the first to the last alpha packet
+  // header of the frame, over the MB steps between them, so that the
+  // pipeline fill and the frame end flush are left out.
+  task automatic measure_frame(output longint mb_cycles);
     measure_alpha = 1'b1;
-    begin_frame(case_at(0), 1'b0);
+    begin_frame(case_at(0), 0);
     wait_beats(expect_beats / 3);
     send_query();
     wait_frame_done();
     add_steady_state();
     wait_host_idle();
     if (lanes_reported == 0) fail("no capability status");
-
-    // mb_cycles counts core cycles from the first to the last alpha packet
-    // header of the frame, over the MB steps between them, so that the
-    // pipeline fill and the frame end flush are left out.
     note($sformatf("steady state: %0d MB steps in %0d core cycles, %0d pixel beats in %0d fabric cycles",
              steady_mb_steps, steady_core_cycles, steady_beats, steady_fabric_cycles));
     report_throughput();
-    note($sformatf("FIGURE mb_cycles %0d", (steady_core_cycles + steady_mb_steps - 1) / steady_mb_steps));
+    mb_cycles = (steady_core_cycles + steady_mb_steps - 1) / steady_mb_steps;
+  endtask
+
+  task automatic test_workload();
+    longint mb_cycles;
+    measure_frame(mb_cycles);
+    note($sformatf("FIGURE mb_cycles %0d", mb_cycles));
     note($sformatf("FIGURE lanes %0d", lanes_reported));
+  endtask
+
+  // Every MB of the case takes MODE_BINS_PER_MB mode bins and no token, and
+  // the rate must still meet the stage budget.
+  task automatic test_mode_bins();
+    longint mb_cycles;
+    int     budget;
+    load_case(case_at(0));
+    if (meta[11] < MODE_BINS_PER_MB)
+      fail($sformatf("case %s has at most %0d mode bins an MB, not %0d", case_at(0), meta[11], MODE_BINS_PER_MB));
+    measure_frame(mb_cycles);
+    if (lanes_reported == 0) return;
+    budget = STAGE_BUDGET_X_LANES / lanes_reported;
+    note($sformatf("mode bins: %0d mode bins and %0d token bins an MB, %0d core cycles an MB, budget %0d at LANES = %0d",
+                   meta[11], meta[12], mb_cycles, budget, lanes_reported));
+    if (mb_cycles > budget)
+      fail($sformatf("%0d core cycles an MB, over the stage budget of %0d at LANES = %0d", mb_cycles, budget,
+                     lanes_reported));
   endtask
 
   task automatic test_frames(input bit report);
     foreach (case_names[i]) begin
-      run_frame(case_names[i], 1'b0);
+      run_frame(case_names[i], 0);
       if (report) report_throughput();
     end
-  endtask
-
-  task automatic test_alpha_errors();
-    run_frame(case_at(0), 1'b0);
-    run_frame(case_at(1), 1'b0);
-    run_frame(case_at(2), 1'b1);
-    run_frame(case_at(2), 1'b0);
   endtask
 
   // The second frame also carries a packet of unknown type.
   task automatic test_header_errors();
     foreach (case_names[i]) begin
-      begin_frame(case_names[i], 1'b0);
+      begin_frame(case_names[i], 0);
       if (i == 1) begin
         wait_beats(expect_beats / 2);
         send_unknown_packet();
@@ -931,24 +1171,30 @@ module harissa_idec_tb;
     if (frame_done_seen) fail("frame ended before a data answer could be cut");
   endtask
 
+  task automatic wait_first_request();
+    while (frame_requests == 0) @(posedge clk_fabric);
+  endtask
+
+  // The resets of these runs come once the frame's alpha plane has started,
+  // so that the engine must drop the rest of a plane that it has begun.
   task automatic test_core_reset();
     string name;
     name = case_at(0);
 
     // during a data answer
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_open_answer();
-    core_reset(40);
+    core_reset(40, 1'b0);
     wait_reset_status();
     wait_host_idle();
 
     // during a stalled output packet, then a configuration in the first cycle after it
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     stall_open_packet(1'b1);
     hold_host();
     repeat (4) @(posedge clk_fabric);
-    core_reset(40);
-    begin_frame(name, 1'b0);
+    core_reset(40, 1'b0);
+    begin_frame(name, 0);
     host_hold = 1'b0;
     repeat (10) @(posedge clk_fabric);
     pixel_hold = 1'b0;
@@ -956,14 +1202,14 @@ module harissa_idec_tb;
     wait_host_idle();
 
     // one-cycle pulse in mid-frame
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_beats(expect_beats / 4);
     hold_host();
-    core_reset(1);
+    core_reset(1, 1'b0);
     host_hold = 1'b0;
     wait_reset_status();
     wait_host_idle();
-    run_frame(name, 1'b0);
+    run_frame(name, 0);
   endtask
 
   task automatic test_fabric_reset();
@@ -971,29 +1217,209 @@ module harissa_idec_tb;
     name = case_at(0);
 
     // during a data answer, then a configuration in the first cycle after it
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_open_answer();
     fabric_reset(20);
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_frame_done();
     wait_host_idle();
 
     // during an output packet with tready low
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     stall_open_packet(1'b0);
     repeat (4) @(posedge clk_fabric);
     fabric_reset(20);
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_frame_done();
     wait_host_idle();
 
     // one-cycle pulse in mid-frame
-    begin_frame(name, 1'b0);
+    begin_frame(name, 0);
     wait_beats(expect_beats / 4);
     fabric_reset(1);
     wait_reset_status();
     wait_host_idle();
-    run_frame(name, 1'b0);
+    run_frame(name, 0);
+  endtask
+
+  // A bad frame with alpha, a good one, a plane cut to a third, and the good one again.
+  task automatic alpha_drains();
+    int beats;
+    run_frame(case_at(0), 0);
+    run_frame(case_at(1), 0);
+    plane_beats(case_at(2), beats);
+    run_frame(case_at(2), beats - beats / 3 - 2);
+    run_frame(case_at(2), 0);
+  endtask
+
+  // The host sends the plane at once and answers nothing until the engine
+  // has taken its tlast or HOLD_CYCLES have passed. An engine that reads
+  // alpha ahead of the header then meets the header error with the whole
+  // plane taken, and frame done must follow without more alpha.
+  task automatic alpha_taken_before_error(input string bad_name, input string good_name);
+    longint give_up_cycle;
+    answers_held = 1'b1;
+    begin_frame(bad_name, 0);
+    give_up_cycle = fabric_cycles + HOLD_CYCLES;
+    while (!alpha_plane_taken() && fabric_cycles < give_up_cycle) @(posedge clk_fabric);
+    note($sformatf("fabric cycle %0d: %s, alpha tlast %s before the first answer", fabric_cycles, frame_label,
+                   alpha_plane_taken() ? "taken" : "not taken"));
+    answers_held = 1'b0;
+    wait_frame_done();
+    wait_host_idle();
+    run_frame(good_name, 0);
+  endtask
+
+  // A frame whose plane ends early near its end, so that the engine may hold
+  // all the alpha it will get while MBs are still to come. Frame done must
+  // follow without more alpha, and the next frame must get its own plane.
+  task automatic alpha_ends_early(input string name, input int beats_short, input string next_name);
+    begin_frame(name, beats_short);
+    while (!alpha_plane_taken()) @(posedge clk_fabric);
+    watch(20000, {"frame done after the early alpha tlast of ", frame_label});
+    wait_frame_done();
+    wait_host_idle();
+    run_frame(next_name, 0);
+  endtask
+
+  // The core is reset after the configuration of a frame with alpha has been
+  // taken, before any of its plane. The host then sends the whole old plane
+  // and the next frame, whose alpha must be its own. With overlap set, the
+  // old plane is offered from the cycle in which the reset pin rises and the
+  // next configuration follows the reset status at once, which the owed-plane
+  // count allows; without it the old plane has gone before the next
+  // configuration.
+  task automatic reset_before_alpha(input string old_name, input string next_name, input bit overlap);
+    alpha_hold = 1'b1;
+    begin_frame(old_name, 0);
+    wait_first_request();
+    hold_host();
+    core_reset(40, overlap);
+    wait_reset_status();
+    host_hold = 1'b0;
+    alpha_hold = 1'b0;
+    if (!overlap) begin
+      watch(20000, "drop of the old alpha plane after the core reset");
+      while (alpha_queue.size() != 0) @(posedge clk_fabric);
+      wait_host_idle();
+    end
+    run_frame(next_name, 0);
+  endtask
+
+  task automatic test_alpha_recovery();
+    alpha_drains();
+    alpha_taken_before_error(case_at(3), case_at(4));
+    alpha_ends_early(case_at(1), 64, case_at(5));
+    alpha_ends_early(case_at(5), 3, case_at(1));
+    reset_before_alpha(case_at(1), case_at(5), 1'b0);
+    reset_before_alpha(case_at(5), case_at(1), 1'b1);
+  endtask
+
+  // Copies of the closed frame's first and last answers are sent with no
+  // frame open, and the next frame must decode exactly.
+  task automatic stale_while_closed(input string name, input string next_name);
+    run_frame(name, 0);
+    load_stale(name);
+    send_stale_now({first_request[63:8], TYPE_DATA});
+    send_stale_now({last_request[63:8], TYPE_DATA});
+    run_frame(next_name, 0);
+  endtask
+
+  // The host withholds the answers of a frame from its first request that
+  // reaches a third of the frame, and the core alone is reset. After the
+  // reset status a copy of the lost frame's first answer goes out with no
+  // frame open, and the withheld answers follow the next frame's first
+  // request.
+  task automatic stale_after_reset(input string name, input string next_name);
+    logic [63:0] first;
+    begin_frame(name, 0);
+    withhold_from_offset = frame_length / 3;
+    while (!answers_held && !frame_done_seen) @(posedge clk_fabric);
+    if (frame_done_seen) fail("frame ended before its answers could be withheld");
+    wait_cycles(STALL_CYCLES);
+    hold_host();
+    first = {first_request[63:8], TYPE_DATA};
+    keep_owed_answers();
+    core_reset(40, 1'b0);
+    answers_held = 1'b0;
+    host_hold = 1'b0;
+    wait_reset_status();
+    wait_host_idle();
+    send_stale_now(first);
+    stale_after_request = 1'b1;
+    run_frame(next_name, 0);
+  endtask
+
+  // A frame ends with an error. Answers owed at its frame done, or a copy of
+  // its last answer, follow the next frame's first request. With beats_short
+  // set the error is the alpha framing error, and the host answers nothing
+  // from the early tlast until frame done or HOLD_CYCLES later, so that an
+  // engine that ends the frame at the error leaves answers owed.
+  task automatic stale_after_error(input string name, input int beats_short, input string next_name);
+    longint give_up_cycle;
+    begin_frame(name, beats_short);
+    hold_answers_at_frame_done = 1'b1;
+    if (beats_short != 0) begin
+      while (!alpha_plane_taken() && !frame_done_seen) @(posedge clk_fabric);
+      if (!frame_done_seen) answers_held = 1'b1;
+      give_up_cycle = fabric_cycles + HOLD_CYCLES;
+      while (!frame_done_seen && fabric_cycles < give_up_cycle) @(posedge clk_fabric);
+      if (!frame_done_seen) answers_held = 1'b0;
+    end
+    wait_frame_done();
+    keep_owed_answers();
+    answers_held = 1'b0;
+    wait_host_idle();
+    stale_after_request = 1'b1;
+    run_frame(next_name, 0);
+  endtask
+
+  // The frame is decoded once to find its last token request, and then
+  // again with every answer withheld from that request on. The last MBs of
+  // the case do not read those bytes, so frame done must come with the token
+  // request still owed. The owed answers go out with no frame open, or after
+  // the next frame's first request, and the next frame must decode exactly.
+  // An engine whose token buffer still waits for the dropped answer never
+  // asks for the next frame's bytes. In mid0_32x64 the last token request
+  // refills the last row's partition beyond its last byte read, and in
+  // skiprow0_64x32 it fetches the partition of the row after the last.
+  task automatic token_request_owed(input string name, input bit while_closed, input string next_name);
+    longint give_up_cycle;
+    bit     token_owed;
+    run_frame(name, 0);
+    if (last_token_count == 0) fail({"case ", name, " sent no token request"});
+    withhold_key = last_token_key;
+    withhold_count = last_token_count;
+    begin_frame(name, 0);
+    while (!answers_held && !frame_done_seen) @(posedge clk_fabric);
+    if (!answers_held) fail("frame done came before the frame's last token request");
+    give_up_cycle = fabric_cycles + HOLD_CYCLES;
+    while (!frame_done_seen && fabric_cycles < give_up_cycle) @(posedge clk_fabric);
+    if (!frame_done_seen)
+      fail("no frame done while the last token request is withheld, so no token request can be left owed");
+    token_owed = 1'b0;
+    foreach (owed_at_done[i])
+      if (owed_at_done[i][15:8] != 8'd0) token_owed = 1'b1;
+    if (!token_owed) fail("no token request owed at frame done");
+    keep_owed_answers();
+    answers_held = 1'b0;
+    if (while_closed) begin
+      while (stale_answers.size() != 0) send_stale_now(stale_answers.pop_front());
+    end else begin
+      stale_after_request = 1'b1;
+    end
+    run_frame(next_name, 0);
+  endtask
+
+  task automatic test_late_answer();
+    int beats;
+    stale_while_closed(case_at(0), case_at(1));
+    stale_after_reset(case_at(2), case_at(3));
+    stale_after_error(case_at(4), 0, case_at(5));
+    plane_beats(case_at(6), beats);
+    stale_after_error(case_at(6), beats * 2 / 3, case_at(7));
+    token_request_owed(case_at(8), 1'b1, case_at(9));
+    token_request_owed(case_at(10), 1'b0, case_at(11));
   endtask
 
   // main sequence
@@ -1006,16 +1432,17 @@ module harissa_idec_tb;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     trace = $test$plusargs("trace");
 
-    // settings and default cases of each run
-    if (test_name == "workload") begin
-      list = "workload_256x64_alpha";
+    // settings and default cases of each run; +cases=A,B replaces the cases
+    if (test_name == "workload" || test_name == "mode_bins") begin
+      list = test_name == "workload" ? "workload_256x64_alpha" : "mode_bins_256x64";
       answer_delay_max = 50;
       cmp_gap_percent = 0;
       alpha_gap_percent = 0;
     end else if (test_name == "modes") begin
-      list = "skip_mixed_128x64,simple_sharp_48x48,simple_64x32,nofilter_32x32";
-      ready_low_percent = 20;
+      list = "skip_mixed_128x64,simple_sharp_48x48,simple_64x32,nofilter_32x32,mixed_16x48,normal_sharp2_32x32";
+      ready_low_percent = 25;
       cmp_gap_percent = 20;
+      alpha_gap_percent = 20;
     end else if (test_name == "partitions") begin
       // An alpha frame runs here because this host never pauses. Some of its MBs
       // then reach hand-over while the loop filter and reconstruction have held
@@ -1027,17 +1454,13 @@ module harissa_idec_tb;
     end else if (test_name == "wide") begin
       list = "wide_2048x32_bpred,wide_2045x24_bpred";
       ready_low_percent = 10;
-    end else if (test_name == "small") begin
-      list = "mixed_16x48,normal_sharp2_32x32";
-      ready_low_percent = 30;
-      cmp_gap_percent = 20;
-      alpha_gap_percent = 20;
     end else if (test_name == "alpha_methods") begin
       list = "alpha_best_33x17,alpha_horizontal_64x32,alpha_vertical_48x32,alpha_gradient_40x40";
       ready_low_percent = 20;
       alpha_gap_percent = 20;
-    end else if (test_name == "alpha_errors") begin
-      list = "err_start_code_alpha,alpha_horizontal_64x32,alpha_vertical_48x32";
+    end else if (test_name == "alpha_recovery") begin
+      list = {"err_start_code_alpha,alpha_horizontal_64x32,alpha_vertical_48x32,err_truncated_alpha,",
+              "alpha_small_32x16,alpha_gradient_64x32"};
       ready_low_percent = 20;
       alpha_gap_percent = 20;
     end else if (test_name == "header_errors") begin
@@ -1050,6 +1473,10 @@ module harissa_idec_tb;
       ready_low_percent = 20;
       cmp_gap_percent = 20;
       alpha_gap_percent = 20;
+    end else if (test_name == "late_answer") begin
+      list = {"simple_64x32,noise_48x32_q20,skip_128x64,mixed_64x64_seg4,err_part_table,parts2_32x48,",
+              "alpha_horizontal_64x32,alpha_vertical_48x32,mid0_32x64,parts2_32x48,skiprow0_64x32,parts4_48x80"};
+      ready_low_percent = 10;
     end else if (test_name == "backpressure") begin
       list = "alpha_gradient_40x40,parts4_48x80";
       answer_delay_max = 150;
@@ -1080,16 +1507,20 @@ module harissa_idec_tb;
 
     if (test_name == "workload")
       test_workload();
+    else if (test_name == "mode_bins")
+      test_mode_bins();
     else if (test_name == "partitions")
       test_frames(1'b1);
-    else if (test_name == "alpha_errors")
-      test_alpha_errors();
+    else if (test_name == "alpha_recovery")
+      test_alpha_recovery();
     else if (test_name == "header_errors")
       test_header_errors();
     else if (test_name == "core_reset")
       test_core_reset();
     else if (test_name == "fabric_reset")
       test_fabric_reset();
+    else if (test_name == "late_answer")
+      test_late_answer();
     else
       test_frames(1'b0);
     finish_run();
