@@ -158,3 +158,73 @@ under ``runs/``.
        by the project's own script; the outline at freeze follows this
        formula.
      - ``scripts/check_floorplan.py`` in CI; outline at RTL freeze
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the RTL was
+written, gave the cases below. Each was turned into a test and run on the
+design as it stood, and the design was changed only where the test failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R15
+     - The host has taken a data request but not answered it when the core
+       alone is reset, or when a frame ends with an error. The next frame
+       starts, and the late answer, which does not name its frame, is
+       parsed as that frame's data. On the RTL before the fix the next
+       frame decoded none of its 448 beats (core reset) or 168 beats
+       (error 3).
+     - serious
+     - The configuration carries a frame number chosen by the host, each
+       request repeats it and each answer copies it. The engine drops data
+       packets of another number and all data packets while no frame is
+       open. Pending requests are discarded at frame done, and the token
+       byte buffers start clean at each frame start, so a dropped answer
+       leaves nothing waiting.
+     - bench ``test=late_answer``; unit bench ``tb/unit/parser`` (late
+       and stray answers)
+   * - R16
+     - Alpha after an error or a core reset. (a) A frame that fails after
+       its alpha ``tlast`` has been taken would wait for a ``tlast`` that
+       never comes. (b) A core reset after the configuration but before the
+       first alpha beat leaves no alpha packet open, so nothing is dropped,
+       and the next frame of the same size takes the old plane. On the RTL
+       before the fix, (b) gave the next frame the old plane's alpha, or
+       never took the old plane, depending on the host's order. Case (a)
+       did not fail: errors 1 to 3 are found from the frame header and
+       partition table before any MB or alpha is read, and an early
+       ``tlast`` (error 4) makes the unfilter supply zero alpha and finish
+       without draining.
+     - serious
+     - (a) No change; the rule that frame done waits only for a ``tlast``
+       not yet taken is now written in the interface. (b) The fabric side
+       counts the alpha planes owed (configurations with alpha less
+       ``tlast`` beats taken), through core resets. At a core reset it
+       drops every plane owed, up to their ``tlast`` beats.
+     - bench ``test=alpha_recovery`` (both host orders for (b));
+       unit benches ``tb/unit/stream`` (owed planes, early ``tlast``)
+   * - R17
+     - A B_PRED MB whose sixteen sub-blocks are all B_HU_PRED has 119 bins
+       in the first partition. The mode parser spent a set-up cycle on each
+       symbol and two cycles per MB besides, 141 cycles in all, over the
+       128 of its stage at LANES = 4. Its loop had no timing budget of its
+       own, although the last bin of a sub-block selects the ROM row of the
+       next one.
+     - serious at LANES = 4; at LANES = 2, as built, 141 is within 256
+     - One bin a cycle with no set-up cycle: the next node and probability
+       are formed for both outcomes of the bin, at a sub-block end from two
+       ROM lookups (one per candidate left mode), and the record is handed
+       off during the next MB's first bin. 119 cycles for such an MB. The
+       mode loop has its own budget, SLVT and cluster (specification, "Bin
+       loop"). At LANES = 4 the whole design still takes 133 cycles per MB
+       on this case, with the parser at 119; that miss is listed.
+     - unit bench ``tb/unit/mode`` (119-bin MBs, at most 128 cycles);
+       bench ``test=mode_bins``; ``make bench-lanes4``

@@ -33,23 +33,33 @@ checked apart. Sign-off runs it once per entry of ``design.json``.
      - sustained rate, ``FIGURE mb_cycles`` and ``FIGURE lanes``, a status
        query in mid-frame
    * - ``test=modes``
-     - four frames back to back
-     - every luma, chroma and sub-block mode, both filters, skipped MBs
+     - four frames back to back, then 16 x 48 and 32 x 32
+     - every luma, chroma and sub-block mode, both filters, skipped MBs,
+       images one and two MBs wide (R13)
    * - ``test=partitions``
      - 8 partitions, one MB wide and 256 wide; dropped answers
      - answers at the slowest specified time (R2)
    * - ``test=wide``
      - 2,048 x 32 and 2,045 x 24, B_PRED in the last column
      - the right edge (R1)
-   * - ``test=small``
-     - 16 x 48 and 32 x 32
-     - images one and two MBs wide (R13)
    * - ``test=alpha_methods``
      - one frame per method
      - alpha unfiltering and its edge rules
-   * - ``test=alpha_errors``
-     - a bad frame with alpha then a good one; a misplaced ``tlast``
-     - alpha drain and error 4 (R5)
+   * - ``test=alpha_recovery``
+     - a bad frame with alpha then a good one; a misplaced ``tlast``; a
+       truncated two-MB frame with alpha; a core reset before the first
+       alpha beat, with the old plane sent before and after the next
+       configuration
+     - alpha drain, error 4 and the owed-plane count (R5, R16)
+   * - ``test=late_answer``
+     - answers withheld across a core reset, an error and a normal frame
+       end (a token refill and a prefetch the last MBs do not need), sent
+       late with the old frame number, then the next frame
+     - stale answers are dropped and the next frame decodes exactly (R15)
+   * - ``test=mode_bins``
+     - 256 x 64 with alpha, every MB B_PRED with sixteen B_HU_PRED
+       sub-blocks: 119 mode bins per MB
+     - the mode parser's rate, against 512/LANES cycles per MB (R17)
    * - ``test=header_errors``
      - errors 1 to 3, each followed by a good frame; short partitions
      - error codes, the warning bit, unknown packets
@@ -80,7 +90,21 @@ back-pressure and mid-frame reset, the transform on random and extreme
 blocks, reconstruction on every mode and edge case at LANES 2, 4 and 8, the
 loop filter's lanes on 50,000 random segments and on whole frames with a
 cycle-by-cycle monitor of the line-buffer read path, the stream interface
-with each reset alone in mid-traffic, the packer and the alpha unfilter.
+with each reset alone in mid-traffic and the owed alpha planes across core
+resets, the packer, the alpha unfilter, and the mode parser with its bool
+decoder (every record against the model, and at most 128 cycles for an MB of
+119 mode bins when nothing stalls). The input parser's bench also sends late
+and stray data answers with old frame numbers.
+
+``make bench-lanes4`` builds the top-level bench at LANES = 4, the planned
+lane count, and runs ``workload`` and ``mode_bins`` against 128 cycles per MB.
+The workload passes at 127 cycles per MB. ``mode_bins`` fails at 133. A
+probe on the mode parser in that run showed 119 cycles per MB with no stall of
+its own, and the back-pressure at its output points to reconstruction, whose
+sixteen sub-blocks of a B_PRED MB are predicted one after another. That cause
+has not been confirmed. The design is built at LANES = 2, where the same case
+takes 227 of its 256 cycles, so this is a miss of the LANES = 4 setting only,
+listed in ``signoff/pending``.
 
 Mutants
 -------
