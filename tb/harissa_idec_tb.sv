@@ -253,6 +253,7 @@ module harissa_idec_tb #(
   bit          host_hold = 1'b0;
   bit          answers_held = 1'b0;
   longint      cmp_pause_until = 0;
+  bit          fill_cut_answer = 1'b0;
   int          fabric_resets = 0;
   bit          pixel_hold = 1'b0;
   bit          no_gap_next = 1'b0;
@@ -902,6 +903,11 @@ module harissa_idec_tb #(
       while (fabric_cycles < cmp_pause_until) next_edge();
     end
     if (fabric_resets != generation) return;
+
+    // While fill_cut_answer is set, payload beats carry a status query in place
+    // of frame bytes. The engine must drop them as the rest of a packet cut by a
+    // core reset, and one read as a header gives a capability status that nobody asked for.
+    if (fill_cut_answer && cmp_state == STREAM_OPEN) data = {56'd0, TYPE_QUERY};
     s_axis_cmp_tdata = data;
     s_axis_cmp_tkeep = keep;
     s_axis_cmp_tlast = last;
@@ -1165,10 +1171,16 @@ module harissa_idec_tb #(
     end
   endtask
 
-  task automatic wait_open_answer();
-    while (!(cmp_state == STREAM_OPEN && cmp_beats_left >= 2 && alpha_started()) && !frame_done_seen)
+  task automatic wait_open_answer(input int beats_left);
+    while (!(cmp_state == STREAM_OPEN && cmp_beats_left >= beats_left && alpha_started()) && !frame_done_seen)
       @(posedge clk_fabric);
     if (frame_done_seen) fail("frame ended before a data answer could be cut");
+  endtask
+
+  // Stops the open answer between two payload beats, with no beat presented.
+  task automatic pause_open_answer();
+    cmp_pause_until = fabric_cycles + HOLD_CYCLES;
+    while (s_axis_cmp_tvalid === 1'b1) @(posedge clk_fabric);
   endtask
 
   task automatic wait_first_request();
@@ -1183,10 +1195,23 @@ module harissa_idec_tb #(
 
     // during a data answer
     begin_frame(name, 0);
-    wait_open_answer();
+    wait_open_answer(2);
     core_reset(40, 1'b0);
     wait_reset_status();
     wait_host_idle();
+
+    // during a data answer whose rest goes out as status queries after the reset, then a whole frame
+    begin_frame(name, 0);
+    wait_open_answer(4);
+    pause_open_answer();
+    fill_cut_answer = 1'b1;
+    note($sformatf("fabric cycle %0d: the last %0d beats of the cut answer go out as status queries", fabric_cycles,
+                   cmp_beats_left));
+    core_reset(40, 1'b0);
+    wait_reset_status();
+    wait_host_idle();
+    fill_cut_answer = 1'b0;
+    run_frame(name, 0);
 
     // during a stalled output packet, then a configuration in the first cycle after it
     begin_frame(name, 0);
@@ -1218,7 +1243,7 @@ module harissa_idec_tb #(
 
     // during a data answer, then a configuration in the first cycle after it
     begin_frame(name, 0);
-    wait_open_answer();
+    wait_open_answer(2);
     fabric_reset(20);
     begin_frame(name, 0);
     wait_frame_done();
