@@ -228,7 +228,7 @@ ci-flow: place
 
 # CI stops at placement, because the clock tree and routing take hours.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow PLACE_TIMING_DRIVEN=0
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb
 

@@ -15,8 +15,10 @@ TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_L L
 MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
 
 # floorplan
-# The core follows the netlist's area until RTL freeze, when its area is set here.
-CORE_AREA_OVERRIDE_UM2 =
+# Outline fixed at RTL freeze (1208029): 10,354 um2 of macros plus 12,606 um2
+# of cells (flops as scan flops) and the taps' estimate at 56%, which the row
+# and track grids round up to a core of 200.016 x 168.480 um.
+CORE_AREA_OVERRIDE_UM2 = 33247
 CORE_UTILISATION = 56
 UTILISATION_TOLERANCE = 2
 CORE_ASPECT = 1.2
