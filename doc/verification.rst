@@ -132,6 +132,23 @@ port outputs and the token decoder's own outputs were identical to the
 unmutated design over 33 runs, so it was given no test. That is simulation
 evidence, not a proof.
 
+At the frozen RTL (1208029) the check passed with 93% of all mutants and 90%
+of control mutants caught. Of its four survivors, two are the clock-gate
+enables seen before (the token decoder's ``busy`` term and the loop-filter
+sequencer's ``busy``), and one is the byte buffer's dropping gate of the
+first check. The fourth (29) let the rest of a compressed packet cut by a
+core reset reach the core. The bench missed it because the rest of its
+answer looked like packets of unknown types, which are dropped. The
+``core_reset`` run now fills the rest of such an answer with status-query
+beats. The mutant fails it on all ten seeds tried, and sign-off's mutant
+check at 866dc0d catches it, leaving the other three survivors.
+
+Coverage
+--------
+
+Sign-off's coverage check passes at the frozen RTL: 96.9% of lines and 95.2%
+of branches over all bench runs. It is part of CI from the freeze on.
+
 Own checks
 ----------
 
