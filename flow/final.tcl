@@ -46,14 +46,4 @@ set area [utl::redirectStringEnd]
 set handle [open $slack_report a]
 puts -nonewline $handle $area
 close $handle
-set wire_length 0
-foreach net [[ord::get_db_block] getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL" && ![$net isSpecial]} {
-    incr wire_length [$wire getLength]
-  }
-}
-set handle [open $slack_report a]
-puts $handle [format "signal wire length %.0f um" [expr {$wire_length / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
-close $handle
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

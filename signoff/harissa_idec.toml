@@ -69,6 +69,17 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["shift"]
 reason = "in scan shift every flip-flop takes its scan input, so the reset pins reach the synchronisers only through the scan muxes that shift holds off"
 
+# ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axis_pix_tuser[2]"]
+reason = "tuser bit 2 is reserved and always 0 in the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_alpha_tkeep"]
+reason = "every alpha beat is full, so the interface specification leaves tkeep unused"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
