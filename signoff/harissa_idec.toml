@@ -42,10 +42,13 @@ odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 # crossings
+# Synthesis names a register by its output net, so the write pointers go by
+# the synchronisers' input, and it merges the top Gray bit with the top bit
+# of the binary count, which is the same value.
 [[crossing]]
 scheme = "synchroniser"
-from = ["*write_gray_q*", "*read_gray_q*"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
+from = ["*read_gray_q*", "*u_sync_write_gray.d*", "*read_bin_q[3]*"]
+reason = "Gray-coded FIFO pointers, one bit changes per step; the top Gray bit equals the binary count's top bit"
 
 [[crossing]]
 scheme = "qualified"
@@ -54,7 +57,7 @@ reason = "FIFO words are written before the pointer that announces them and read
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*core_request_q*", "*core_ack_q*", "*fabric_state_q*", "*fabric_cause_q*"]
+from = ["*core_request_q*", "*core_ack_q*", "*fabric_cause_q*", "*u_sync_fabric_clear.d*"]
 reason = "reset handshake levels, each held until the other domain answers"
 
 [[crossing]]
@@ -63,11 +66,6 @@ from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronised by two flip-flops in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fabric_n"]
-modes = ["shift"]
-reason = "in scan shift every flip-flop takes its scan input, so the reset pins reach the synchronisers only through the scan muxes that shift holds off"
 
 # ports that the interface fixes
 [[allow]]
