@@ -217,10 +217,13 @@ $(handoff_dir)/$(DESIGN_TOP).lef: $(FLOW_DIR)/6_final.gds flow/handoff.tcl
 flow: gds layout-images handoff
 
 SIGNOFF_JOBS ?= 6
+# The own checks run even when sign-off fails, and the target fails if either did.
 signoff: flow
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SCAN_DESIGN=$(FLOW_DIR)/6_final.odb \
-	  CHECK_PLACED_ODB=$(FLOW_DIR)/4_place.odb CHECK_CLOCK_ODB=$(FLOW_DIR)/6_final.odb
+	  CHECK_PLACED_ODB=$(FLOW_DIR)/4_place.odb CHECK_CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	exit $$status
 
 # CI: the flow through global placement with its own checks
 ci-flow: place

@@ -63,3 +63,30 @@ the stage was not reached.
      - 0
      - -
      - 14,228 after the tree
+   * - 06-clock-tree-trials
+     - 1ff0bc4 flow on run 05's placement
+     - clock tree only, seven trials
+     - -
+     - -
+     - -0.097 (SS, best trial, before repair)
+     - -
+     - -
+     - -
+   * - 07-first-detailed-route
+     - 3f8c769 RTL, run 05's tree
+     - global route with repair, detailed route, fill, GDS, sign-off
+     - -0.097
+     - -0.351
+     - -0.009 (SS), -0.008 (FF)
+     - 0
+     - 1 (routing)
+     - 14,311
+   * - 08-make-signoff
+     - c673774
+     - make signoff from a clean checkout: GDS, hand-off views, sign-off
+     - -0.087
+     - -4.318
+     - -0.012 (FF)
+     - 0
+     - 1 (routing)
+     - 14,348
