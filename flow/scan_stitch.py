@@ -7,7 +7,8 @@ the order is cut into chains of equal count. Two neighbours on different
 gates can see their clocks 200 ps apart after the tree, which costs hold
 buffers on the scan input, so a chain changes gate as seldom as it can.
 SDFH has only QN, so every stage inverts, and the chain's last flop drives
-scan_out in place of the tie cell.
+scan_out in place of the tie cell. A core chain's last flop is an ungated one,
+for the port skew (below).
 """
 import gzip
 import math
@@ -127,6 +128,12 @@ for name, value in RESET_NETS.items():
     if block.findNet(name) is None:
         fail(f"no reset net {name}")
 known = {name: value for name, value in RESET_NETS.items()}
+# The reset pins themselves are low during reset, and flops whose inputs reset
+# defines hold defined values from the next edge on (below).
+for port in ("rst_core_n", "rst_fabric_n"):
+    if block.findBTerm(port) is None:
+        fail(f"no reset port {port}")
+    known[block.findBTerm(port).getNet().getName()] = 0
 
 
 def net_value(net, depth=0):
@@ -163,6 +170,38 @@ def clocked_in_reset(inst):
                 return False
         net = gate.findITerm("CLK" if gate.getMaster().getName().startswith("ICG") else "A").getNet()
     return False
+
+
+# Flops settle in reset one edge after another: a flop whose D input and
+# clock-gate enables are constant in reset holds that constant from the next
+# edge on, and its output is then known to the flops it feeds. The ungated
+# flops of the stream unit's crossings and reset handshake settle so, through
+# their synchronisers. RESET_SETTLE_EDGES edges of each clock are taken:
+# eight fabric cycles (16 ns) and eight core cycles come within the sixteen
+# core cycles (20 ns) for which the four-state check holds both resets before
+# it begins to judge the outputs, scan_out among them.
+RESET_SETTLE_EDGES = 8
+flops_all = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(("SDF", "DFF"))]
+settled = dict(known)
+for edge in range(RESET_SETTLE_EDGES):
+    known = dict(settled)
+    added = 0
+    for inst in flops_all:
+        value = None
+        for pin, inverts in (("QN", 1), ("Q", 0)):
+            out = inst.findITerm(pin)
+            if out is None or out.getNet() is None or out.getNet().getName() in settled:
+                continue
+            if value is None:
+                value = net_value(inst.findITerm("D").getNet())
+                if value is None or not clocked_in_reset(inst):
+                    break
+            settled[out.getNet().getName()] = value ^ inverts
+            added += 1
+    if added == 0:
+        break
+known = dict(settled)
+print(f"reset: {len(settled)} nets constant after {edge + 1} edges")
 
 
 def can_end(inst):
@@ -221,11 +260,61 @@ def chains_of(flops, count):
 
 chains = chains_of(domains["clk_core"], core_chain_count) + chains_of(domains["clk_fabric"], fabric_chain_count)
 
-# Last flop: the one nearest the end that reset defines. A chain without one
-# takes the nearest such flop of its domain from another chain.
+# The last flop of a chain is its register of port scan_out, and sign-off
+# holds each domain's port registers within 5% of the period of their mean
+# clock arrival. The clock gates' branches do not arrive together: in run 13
+# the core's gated flops arrived from 415 to 557 ps at SS by gate, and chain
+# 11, which ended on a flop of the loop filter's gated tree, missed by 71.4
+# ps, while the ungated core flops, all of the stream unit's crossing and
+# reset logic, arrived within 464 to 532 ps. So each core chain ends on an
+# ungated flop that reset defines, the nearest to its end that no other
+# chain has taken; the fabric chain keeps the rule below.
+# A flop whose output fans out widely (the core reset) is passed over, since
+# scan_out would join that net and its buffer tree.
+SCAN_END_MAX_LOADS = 8
+
+
+def loads(net, depth=0):
+    """Sink pins of a net, counted through buffers and inverters."""
+    count = 0
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("BUF", "INV")) and depth < 16:
+            outputs = [o.getNet() for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]
+            count += sum(loads(o, depth + 1) for o in outputs)
+        else:
+            count += 1
+    return count
+
+
+def ungated(flop):
+    return (len(flop.findITerm("CLK").getNet().getBTerms()) > 0
+            and loads(flop.findITerm("QN").getNet()) <= SCAN_END_MAX_LOADS)
+
+
 ends = set()
+core_pool = [flop for chain in chains[:core_chain_count] for flop in chain if ungated(flop) and can_end(flop)]
+if len(core_pool) < core_chain_count:
+    fail(f"{len(core_pool)} ungated core flops that reset defines, for {core_chain_count} chains")
+for index in range(core_chain_count):
+    chain = chains[index]
+    x, y = centre(chain[-1])
+    flop = min((f for f in core_pool if f.getName() not in ends),
+               key=lambda f: abs(centre(f)[0] - x) + abs(centre(f)[1] - y))
+    for other in chains[:core_chain_count]:
+        other[:] = [f for f in other if f.getName() != flop.getName()]
+    chain.append(flop)
+    ends.add(flop.getName())
+
+# Last flop of the fabric chain: the one nearest the end that reset defines.
+# A chain without one takes the nearest such flop of its domain from another
+# chain.
 lacking = []
 for index, chain in enumerate(chains):
+    if index < core_chain_count:
+        continue
     candidates = [position for position in range(len(chain) - 1, -1, -1) if can_end(chain[position])]
     if candidates:
         chain.append(chain.pop(candidates[0]))
