@@ -1,6 +1,6 @@
 # Timing ECO of harissa_idec on the routed database: repair on extracted
-# parasitics at the slow, typical and fast corners, then legalise and route
-# only what changed
+# parasitics at the slow, typical and fast corners, then legalise; the
+# ECO's route (flow/eco_route.tcl) routes the design again
 source flow/corners.tcl
 read_db $::env(INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,6 +30,24 @@ file delete $slack_report
 report_corner_slack $slack_report "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
+# Nets that the repairs add or change have no extracted parasitics. With
+# only the extraction loaded, the repairs judged them by wire-load models
+# (EST-0027): run 12's ECO resized an HB4 hold cell to a BUFx2 (-8.4 ps of
+# hold at FF) and left a new 206 um net at 402.8 ps of slew. Run 13 estimated
+# every net from placement for a second slew step instead, and its hold
+# repair on that estimate (the clock nets at the platform's mean wire) cost
+# 353 buffers and 13 ps of setup. Here every net is first estimated from
+# placement, with the clock nets on the tree's layer as the tree stage
+# estimates them, and the extraction is then read over it: each net that the
+# router drew keeps its extracted parasitics, and each net that a repair adds
+# or changes is estimated again from placement when it changes.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+estimate_parasitics -placement
+foreach corner $::flow_corners {
+  read_spef -corner $corner $spef
+}
+report_corner_slack $slack_report "extraction read over the placement estimate (equal to the line above)"
+
 # cells and places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -37,10 +55,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair: slew and capacitance first, then setup at the slow corner, then
-# hold with a margin, which the typical and fast corners both see. New nets
-# are estimated from placement until they are routed.
-global_route -start_incremental
-repair_design
+# hold with a margin, which the typical and fast corners both see. The
+# slew margin covers routes longer than their Steiner trees on the nets that
+# the repairs change.
+set eco_slew_margin_pct 15
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 # Setup is repaired to a margin, since the ECO's route costs its paths some
 # setup: run 11's ECO, repaired to +0.004 ps on this estimate and routed
 # again, read -10.8 ps on its extraction (runs/12).
@@ -56,19 +75,23 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # Delay cells that hold repair puts on long wires can break the slew limit:
 # two of them at tile-store write-data pins did after run 11's ECO (347 and
 # 360 ps). Slew is repaired once more, and hold again for what that undid.
-repair_design
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_MAX_BUFFER_PCT)
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+report_corner_slack $slack_report "after the repairs, changed nets estimated from placement"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 
 # Only new and resized cells move in legalisation: every other cell is
-# locked in place for it.
+# locked in place for it. Cells that are not placed (the taps and fixed
+# cells) are neither locked nor counted.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -79,28 +102,12 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Nets whose pins were added, resized or moved lose their wires and are
-# routed again.
-set changed_nets [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed_nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $changed_nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed_cells
   }
 }
 set removed 0
@@ -110,55 +117,11 @@ foreach name [dict keys $before] {
   }
 }
 set handle [open $slack_report a]
-puts $handle "ECO: $changed_cells cells added, resized or moved, $removed removed, [dict size $changed_nets] nets routed again"
+puts $handle "ECO: $changed_cells cells added, resized or moved, $removed removed"
 close $handle
 
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# Slew and capacitance once more, on the placement estimate. On extracted
-# parasitics repair_design judges the nets that the repairs changed by
-# wire-load models (EST-0027) and passed nets that the extraction had put far
-# over the limit: after run 12's ECO, six pins were still over 320 ps at SS,
-# the worst on a BUFx3 100 um from its two loads (206 um of wire, 399 ps).
-# The margin covers routes longer than their Steiner trees. Repairing slew
-# with the extraction read back afterwards failed in the router's
-# incremental update (GRT-0703, run 13's first attempt), so this step comes
-# after it, and the ECO's route builds every guide afresh. Hold is repaired
-# once more for any delay that the step took away.
-set eco_slew_margin_pct 20
-set before_slew [dict create]
-foreach inst [$block getInsts] {
-  dict set before_slew [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent $::env(REPAIR_HOLD_MAX_BUFFER_PCT)
-set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_estimate.rpt
-
-set locked {}
-set changed_slew 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_slew $name] && [lindex [dict get $before_slew $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  } else {
-    incr changed_slew
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set handle [open $slack_report a]
-puts $handle "ECO slew step on the placement estimate: $changed_slew cells added or resized"
-close $handle
-
-# The router runs in a session of its own (flow/eco_route.tcl): started in
-# this one, after the repair and the incremental global route, it crashed
-# while loading its guides (run 11).
+# The router runs in a session of its own (flow/eco_route.tcl), which
+# removes every wire and routes the whole design again, globally and in
+# detail: started in this one, after the repair and an incremental global
+# route, it crashed while loading its guides (run 11).
 write_db $::env(ODB)
