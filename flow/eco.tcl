@@ -1,6 +1,6 @@
 # Timing ECO of harissa_idec on the routed database: repair on extracted
-# parasitics at the slow, typical and fast corners, then legalise; the
-# ECO's route (flow/eco_route.tcl) routes the design again
+# parasitics at the slow, typical and fast corners, then legalise and route
+# globally what changed; flow/eco_route.tcl routes it in detail
 source flow/corners.tcl
 read_db $::env(INPUT_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -54,6 +54,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+# The repairs' new and changed nets join the routed ones in an incremental
+# global route, so that the ECO's route keeps the guides, and with them the
+# wire topology, of every net that the ECO leaves alone. A whole new global
+# route after the repairs (run 13, and a trial of this script on run 12's
+# route) moved the clock and SRAM nets: the trial's repairs, +0.4 ps of
+# setup and +10.0 ps of hold at FF on their estimate, read -36.8 ps and
+# -16.2 ps after it (runs/14).
+global_route -start_incremental
 # Repair: slew and capacitance first, then setup at the slow corner, then
 # hold with a margin, which the typical and fast corners both see. The
 # slew margin covers routes longer than their Steiner trees on the nets that
@@ -120,8 +128,34 @@ set handle [open $slack_report a]
 puts $handle "ECO: $changed_cells cells added, resized or moved, $removed removed"
 close $handle
 
-# The router runs in a session of its own (flow/eco_route.tcl), which
-# removes every wire and routes the whole design again, globally and in
-# detail: started in this one, after the repair and an incremental global
-# route, it crashed while loading its guides (run 11).
+# Nets whose pins were added, resized or moved lose their wires and are
+# routed again globally here.
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set handle [open $slack_report a]
+puts $handle "ECO: [dict size $changed_nets] nets routed again"
+close $handle
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# The detailed router runs in a session of its own (flow/eco_route.tcl):
+# started in this one, after the repair and the incremental global route, it
+# crashed while loading its guides (run 11).
 write_db $::env(ODB)

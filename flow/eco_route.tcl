@@ -2,8 +2,9 @@
 # run 11's database when it kept the wires of the unchanged nets (a
 # segmentation fault during its routing data preparation, in the repair's
 # session and in a session of its own). Every signal and clock wire is
-# therefore removed and the whole design is routed again, globally and then
-# in detail (runs/12).
+# therefore removed and the whole design is routed again on the guides of the
+# ECO's incremental global route, which hold the unchanged nets' routes as
+# they were and the new and changed nets' new ones (runs/12).
 read_db $::env(INPUT_ODB)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
@@ -21,11 +22,7 @@ foreach net [$block getNets] {
 }
 puts "eco route: wires of $removed nets removed, guides kept"
 
-# Guides for every net, the ECO's slew step's new nets among them, from a
-# whole global route with the global-route stage's settings
 set_routing_layers -signal $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
-set_global_routing_layer_adjustment $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) $::env(GRT_LAYER_ADJUSTMENT)
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_eco_route.rpt
 detailed_route -output_drc $reports/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {[check_antennas -report_file $reports/eco_antennas.rpt]} {
   error "eco route: antenna violations, see $reports/eco_antennas.rpt"
