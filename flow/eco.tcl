@@ -30,41 +30,37 @@ file delete $slack_report
 report_corner_slack $slack_report "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
-# Nets that the repairs add or change have no extracted parasitics. With
-# only the extraction loaded, the repairs judged them by wire-load models
-# (EST-0027): run 12's ECO resized an HB4 hold cell to a BUFx2 (-8.4 ps of
-# hold at FF) and left a new 206 um net at 402.8 ps of slew. Run 13 estimated
-# every net from placement for a second slew step instead, and its hold
-# repair on that estimate (the clock nets at the platform's mean wire) cost
-# 353 buffers and 13 ps of setup. Here every net is first estimated from
-# placement, with the clock nets on the tree's layer as the tree stage
-# estimates them, and the extraction is then read over it: each net that the
-# router drew keeps its extracted parasitics, and each net that a repair adds
-# or changes is estimated again from placement when it changes.
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-estimate_parasitics -placement
-foreach corner $::flow_corners {
-  read_spef -corner $corner $spef
-}
-report_corner_slack $slack_report "extraction read over the placement estimate (equal to the line above)"
-
 # cells and places before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# The repairs' new and changed nets join the routed ones in an incremental
-# global route, so that the ECO's route keeps the guides, and with them the
-# wire topology, of every net that the ECO leaves alone. A whole new global
-# route after the repairs (run 13, and a trial of this script on run 12's
-# route) moved the clock and SRAM nets: the trial's repairs, +0.4 ps of
-# setup and +10.0 ps of hold at FF on their estimate, read -36.8 ps and
-# -16.2 ps after it (runs/14).
+# Nets that the repairs add or change have no extracted parasitics. With
+# only the extraction loaded, the repairs judged them by wire-load models
+# (EST-0027): run 12's ECO resized an HB4 hold cell to a BUFx2 (-8.4 ps of
+# hold at FF) and left a new 206 um net at 402.8 ps of slew. Here the repairs
+# run inside an incremental global route, every net is first estimated from
+# its global route, and the extraction is then read over that: each net that
+# the router drew keeps its extracted parasitics, and each net that a repair
+# adds or changes is routed globally again and estimated from that route.
+# The incremental route also keeps the guides, and with them the wire
+# topology, of every net that the ECO leaves alone: a whole new global route
+# after the repairs (run 13, and a trial on run 12's route) moved clock and
+# SRAM nets, and the trial's repairs, +0.4 ps of setup and +10.0 ps of hold
+# at FF on their estimate, read -36.8 ps and -16.2 ps after it. An estimate
+# from placement stopped the incremental route (GRT-0703) in two trials
+# (runs/14).
 global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner $::flow_corners {
+  read_spef -corner $corner $spef
+}
+report_corner_slack $slack_report "extraction read over the global-route estimate (equal to the line above)"
+
 # Repair: slew and capacitance first, then setup at the slow corner, then
 # hold with a margin, which the typical and fast corners both see. The
-# slew margin covers routes longer than their Steiner trees on the nets that
+# slew margin covers detailed routes longer than their global ones on the nets that
 # the repairs change.
 set eco_slew_margin_pct 15
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
@@ -153,7 +149,11 @@ foreach net [dict values $changed_nets] {
 set handle [open $slack_report a]
 puts $handle "ECO: [dict size $changed_nets] nets routed again"
 close $handle
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# With the routed nets' guides loaded for the estimate, the incremental route
+# of the changed nets ended with congestion (GRT-0116) in the trial on run
+# 12's route; the congestion report names the regions, and the detailed
+# route, which must end with no violation, settles them.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl):
 # started in this one, after the repair and the incremental global route, it
