@@ -52,7 +52,7 @@ define content_stamp
 endef
 
 .PHONY: platform synth floorplan scan-swap pdn global-place clone-gates scan-stitch place cts global-route route eco final gds \
-  layout-images handoff flow signoff ci-flow ci flow-clean
+  layout-images handoff flow signoff eco2 ci-flow ci flow-clean
 FORCE:
 
 # run-time platform
@@ -191,14 +191,31 @@ $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
 	INPUT_ODB=$(FLOW_DIR)/5_3_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
 	  $(openroad_tcl) -log $(flow_logs)/5_3_eco_route.log flow/eco_route.tcl
 
+# The ECO once more on its own route: the route moves the changed nets, and in
+# run 14 the first pass's +10 ps of setup and hold on its estimate read -3.9
+# ps of setup and -8.1 ps of hold at SS on two endpoints after it
+# (runs/14). The second pass repairs what its route left, with the same
+# script; its reports go to reports/eco2.
+eco2: $(FLOW_DIR)/5_4_eco.odb
+
+$(flow_stamps)/eco2: $(FLOW_DIR)/5_3_eco.odb FORCE
+	$(call content_stamp,$< flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+
+$(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
+	mkdir -p $(flow_reports)/eco2
+	INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb REPORTS_DIR=$(flow_reports)/eco2 \
+	  STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl
+	INPUT_ODB=$(FLOW_DIR)/5_4_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports)/eco2 \
+	  $(openroad_tcl) -log $(flow_logs)/5_4_eco_route.log flow/eco_route.tcl
+
 # fill, final database, netlist, DEF and reports
 final: $(FLOW_DIR)/6_final.odb
 
-$(flow_stamps)/final: $(FLOW_DIR)/5_3_eco.odb FORCE
+$(flow_stamps)/final: $(FLOW_DIR)/5_4_eco.odb FORCE
 	$(call content_stamp,$< flow/final.tcl flow/corners.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/6_final.odb: $(flow_stamps)/final
-	INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$@ DEF=$(FLOW_DIR)/6_final.def NETLIST=$(FLOW_DIR)/6_final.v \
+	INPUT_ODB=$(FLOW_DIR)/5_4_eco.odb ODB=$@ DEF=$(FLOW_DIR)/6_final.def NETLIST=$(FLOW_DIR)/6_final.v \
 	  REPORTS_DIR=$(flow_reports) STAGE_CORNERS="slow typical fast" \
 	  $(openroad_tcl) -log $(flow_logs)/6_final.log flow/final.tcl
 
