@@ -7,8 +7,8 @@ the order is cut into chains of equal count. Two neighbours on different
 gates can see their clocks 200 ps apart after the tree, which costs hold
 buffers on the scan input, so a chain changes gate as seldom as it can.
 SDFH has only QN, so every stage inverts, and the chain's last flop drives
-scan_out in place of the tie cell. A core chain's last flop is an ungated one,
-for the port skew (below).
+scan_out in place of the tie cell. A core chain's first and last flops are
+ungated ones, for the port skew (below).
 """
 import gzip
 import math
@@ -308,6 +308,28 @@ for index in range(core_chain_count):
     chain.append(flop)
     ends.add(flop.getName())
 
+# The first flop of a chain, the register of port scan_in, is a port register
+# as well: in run 14, whose chains ended on ungated flops, the core's port
+# registers spread from 70.9 ps before their mean (the first flop of chain 8,
+# on the parser's gated tree) to 68.8 ps after it (the end of chain 5). So
+# each core chain also begins on an ungated flop, the nearest to its start
+# that no chain ends on or begins on.
+starts = set()
+for index in range(core_chain_count):
+    chain = chains[index]
+    x, y = centre(chain[0])
+    pool = [f for other in chains[:core_chain_count] for f in other[:-1]
+            if len(f.findITerm("CLK").getNet().getBTerms()) > 0 and f.getName() not in starts]
+    if not pool:
+        fail(f"chain {index} finds no ungated core flop to begin on")
+    flop = min(pool, key=lambda f: abs(centre(f)[0] - x) + abs(centre(f)[1] - y))
+    for other in chains[:core_chain_count]:
+        if other[-1].getName() == flop.getName():
+            continue
+        other[:] = [f for f in other if f.getName() != flop.getName()]
+    chain.insert(0, flop)
+    starts.add(flop.getName())
+
 # Last flop of the fabric chain: the one nearest the end that reset defines.
 # A chain without one takes the nearest such flop of its domain from another
 # chain.
@@ -378,7 +400,7 @@ for index, chain in enumerate(chains):
     changes = sum(gate_of(a) != gate_of(b) for a, b in zip(chain, chain[1:]))
     total_changes += changes
     report.append(f"chain {index:2d}  {domain:10}  {len(chain):5d} flops  {length:7.0f} um  "
-                  f"{changes:3d} gate changes  ends on {chain[-1].getName()}")
+                  f"{changes:3d} gate changes  begins on {chain[0].getName()}  ends on {chain[-1].getName()}")
 
 lengths = [len(chain) for chain in chains]
 report.append(f"flops {sum(lengths)}, chains {min(lengths)} to {max(lengths)} long, "
