@@ -11,11 +11,6 @@ set_routing_layers -signal $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clo
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-source flow/flow_constraints.tcl
-set_propagated_clock [all_clocks]
-
 # extraction as sign-off does it, one rule set read at every corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -24,6 +19,17 @@ write_spef $spef
 foreach corner $::flow_corners {
   read_spef -corner $corner $spef
 }
+
+# The SDC sets the port budgets against the registers' mean clock arrival,
+# measured when it is read, so it is read after the extraction, as the final
+# stage and sign-off read it. Read before it (up to 098cda5), the arrivals
+# had no wire parasitics: on run 14's first-pass ECO database the final
+# stage read -8.1 ps of hold at SS at the scan_in[0] register, where the
+# second pass, reading the SDC first, saw +12.7 ps at worst (runs/14).
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source flow/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 
 set slack_report $reports/eco_slack.rpt
 file delete $slack_report
