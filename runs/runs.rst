@@ -179,3 +179,15 @@ the stage was not reached.
      - run 12's, 198 in the ECO, 353 more in its slew step
      - as run 12
      - as run 12
+   * - 14-scan-ends-and-eco-parasitics
+     - 098cda5 (stages before the scan stitch as run 13's); pending rows b99cf55
+     - ``make signoff`` with two ECO passes: SIGNOFF OPEN (slack: one hold path; clocks: port skew); electrical passes
+     - +0.014 (sign-off)
+     - 0
+     - -0.009 (SS, the ``scan_in[0]`` register)
+     - 0
+     - 0 (routing); 0 after each ECO route
+     - 13,560 final
+     - 2,362 after the tree, 399 at global route, 340 and 18 in the two ECO passes
+     - 325 to 533 (tree stage)
+     - 209
