@@ -255,8 +255,13 @@ them, pass. Chains 7 and 8 end on ungated stream-unit flops
 through the tree's chain of delay buffers, and the check simulates the
 netlist in Icarus without the cells' delays, so a flop whose clock arrives
 in a later simulation step than its neighbour's can take the neighbour's
-new value: a race, which is the suspected cause and has not been confirmed
-by tracing the two chains. Sign-off's hold in shift mode misses only at
+new value: a race, which is the suspected cause. A walk of the final
+database counted the cells on each clock path from the port: the last flops
+of chains 7 and 8 sit 16 and 15 cells deep, and the flops before them 9 and
+8 deep with one buffer between, a gap of 6 cells; on chains 6 and 10, which
+pass and also end on ungated flops, the gap is 4 (16 against 12 with two
+buffers, 15 against 10 with one). That fits a race in the simulation's
+steps, but the race itself has not been seen in a waveform. Sign-off's hold in shift mode misses only at
 ``scan_in[0]``. Runs 12 and 13, whose chains ended on gated flops, passed
 the check. The miss is listed (``check_scan_shift`` in ``signoff/pending``)
 and the check is unchanged.
