@@ -259,7 +259,7 @@ new value: a race, which is the suspected cause. A walk of the final
 database counted the cells on each clock path from the port: the last flops
 of chains 7 and 8 sit 16 and 15 cells deep, and the flops before them 9 and
 8 deep with one buffer between, a gap of 6 cells; on chains 6 and 10, which
-pass and also end on ungated flops, the gap is 4 (16 against 12 with two
+pass and also end on ungated flops, the gaps are 2 and 4 (16 against 12 with two
 buffers, 15 against 10 with one). That fits a race in the simulation's
 steps, but the race itself has not been seen in a waveform. Sign-off's hold in shift mode misses only at
 ``scan_in[0]``. Runs 12 and 13, whose chains ended on gated flops, passed
