@@ -290,3 +290,13 @@ a scan shift through every chain, the placed cell count against the planned
 85,000 (within 10%), the absence of the withdrawn 256x256 shape, clock-tree skew and
 insertion, and the line-buffer latency from the loop filter's unit bench.
 Each was seen to fail on a bad input.
+
+The scan shift check simulates the netlist with the kit's cell models, which
+carry no delays, while the netlist's clock tree is made of buffers. Without
+a delay, a flop whose clock passes more cells than its predecessor's takes
+the value that the predecessor takes at the same edge; run 14's chains 7 and
+8 failed so, one flop short (``runs/14-scan-ends-and-eco-parasitics.rst``).
+The check therefore gives every flip-flop model a clock-to-output delay of
+1 ps. Hold in shift mode is sign-off's timing check, not this one. With the
+delay the check passes run 14's netlist and fails it with the scan enable of
+one flop of chain 7 tied low (157 of 157 bits wrong on that chain).

@@ -263,8 +263,24 @@ pass and also end on ungated flops, the gaps are 2 and 4 (16 against 12 with two
 buffers, 15 against 10 with one). That fits a race in the simulation's
 steps, but the race itself has not been seen in a waveform. Sign-off's hold in shift mode misses only at
 ``scan_in[0]``. Runs 12 and 13, whose chains ended on gated flops, passed
-the check. The miss is listed (``check_scan_shift`` in ``signoff/pending``)
-and the check is unchanged.
+the check. The miss was listed (``check_scan_shift`` in ``signoff/pending``)
+and the check left unchanged for this run.
+
+Afterwards (the next session), a probe printed the output of every flop of
+chains 6, 7 and 8 at each falling edge of the same shift simulation of run
+14's final netlist and compared each flop with the one before it. On chains
+7 and 8 one pair breaks the shift, and only the last: the last flop takes,
+at each rising edge, the value that the flop before it takes at that same
+edge (0 of 61 cycles compared agree with a one-cycle lag, all 61 with the
+same cycle; inverted, as the flops drive QN); every other pair, and every
+pair of chain 6, lags by one cycle. That is the race in the simulation's
+steps. The check now gives every flip-flop model a clock-to-output delay of
+1 ps (``CLOCK_TO_Q_PS`` in ``scripts/check_scan_shift.py``), so that all
+flops of the zero-delay tree sample before any output moves; hold in shift
+mode stays with sign-off's timing. On run 14's final database the changed
+check passes all 16 chains (990 to 1,065 flops); on the same netlist with
+the scan enable of chain 7's first flop tied low it fails chain 7 (157 of
+157 bits wrong, no length fits), as it should.
 
 The clock tree on run 14's extraction: clk_core 325.6 to 548.9 ps at SS,
 skew 223.2 ps, and 147.3 ps of skew at FF (run 13: 358.8 to 618.6 and

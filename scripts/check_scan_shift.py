@@ -90,12 +90,46 @@ print(f"netlist {os.path.relpath(netlist, ROOT)}")
 # cell models
 # The kit ships RVT models only, so the LVT and SLVT cells get copies renamed
 # by suffix. The same files give the pin directions for the structural pass.
-simulation_models = list(kit_models)
+# The models have no delays, and the netlist's clock tree is buffers, so
+# without one a flop whose clock passes more cells than its predecessor's
+# samples the value that the predecessor took at the same edge: a race of
+# the simulation, not of the design (run 14's chains 7 and 8, where the last
+# flop sat six clock-path cells deeper). Every flip-flop's output buffer is
+# given CLOCK_TO_Q_PS, so that all flops of a zero-delay tree sample before
+# any output moves. Hold in shift mode is left to sign-off's timing.
+CLOCK_TO_Q_PS = 1
+FLOP_MODULE = re.compile(r"^(module\s+(?:DFF|SDF)\w*_R\b.*?^endmodule)", re.S | re.M)
+FLOP_OUTPUT = re.compile(r"^(\s*)buf \((QN?), ", re.M)
+
+
+def delay_flop_outputs(text):
+    """The kit's model text with a clock-to-output delay on every flip-flop."""
+    count = 0
+
+    def one_module(match):
+        nonlocal count
+        body, changed = FLOP_OUTPUT.subn(lambda m: f"{m.group(1)}buf #({CLOCK_TO_Q_PS}) ({m.group(2)}, ", match.group(1))
+        if changed == 0:
+            stop(f"no output buffer found in flip-flop model {match.group(1).split()[1]}")
+        count += 1
+        return body
+
+    return FLOP_MODULE.sub(one_module, text), count
+
+
+simulation_models = []
 stubs = []
+flop_models = 0
 module_pattern = re.compile(r"^module\s+(\w+)_R\s*(\([^)]*\))?\s*;(.*?)^endmodule", re.S | re.M)
 for path in kit_models:
     with open(path) as handle:
         text = handle.read()
+    text, count = delay_flop_outputs(text)
+    flop_models += count
+    copy = os.path.join(WORK, os.path.basename(path))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    simulation_models.append(copy)
     for flavour in ("L", "SL"):
         copy = os.path.join(WORK, os.path.basename(path)[:-2] + f"_{flavour}.v")
         with open(copy, "w") as handle:
@@ -109,6 +143,9 @@ for path in kit_models:
         body = " ".join(f"{direction} {pin};" for pin, direction in directions.items())
         for flavour in ("R", "L", "SL"):
             stubs.append(f"(* blackbox *) module {match.group(1)}_{flavour} {match.group(2) or '()'}; {body} endmodule")
+if flop_models == 0:
+    stop("no flip-flop model found in the kit's cell models")
+print(f"{flop_models} flip-flop models given a clock-to-output delay of {CLOCK_TO_Q_PS} ps")
 stub_file = os.path.join(WORK, "cell_stubs.v")
 with open(stub_file, "w") as handle:
     handle.write("\n".join(stubs) + "\n")

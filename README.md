@@ -29,7 +29,7 @@ violations), DRC, LVS, equivalence, sign-off's RTL-to-netlist comparison,
 crossings, gate-level simulation, static IR drop, power, the SDC checks,
 mutants and coverage, the rate at LANES = 2 and 4, the cell count, the
 outline, and the absence of the withdrawn shape. What is open: one hold
-path, port skew, two chains in the own scan shift check, the clock tree's
+path, port skew, the clock tree's
 insertion and skew and the hold-buffer count (own check and aim), and the
 rate at LANES = 8.
 
@@ -61,7 +61,7 @@ Figures from run 14's `make signoff` (flow at 098cda5) unless a row says otherwi
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
 | SLVT share | at most 28% of cells | 8.3% at synthesis | run 12, the same synthesis |
 | Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +275.5 ps at SS on the line-buffer paths (`make line-buffer-slack`) | own check; run 14's final database |
-| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift fails on chains 7 and 8, which shift one flop short in the check's simulation without delays (a listed miss, cause suspected, not confirmed; the other 14 pass; runs 12 and 13 passed) | own checks |
+| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift: run 14's sign-off gave a miss on chains 7 and 8, a race of the check's zero-delay simulation, shown afterwards by a probe; with a 1 ps clock-to-output delay on every flop model the check passes all 16 chains of run 14's netlist | own checks; `scripts/check_scan_shift.py` after run 14 |
 | Withdrawn 256x256 shape | no instance | none in 18 inputs: netlists, databases, the run-time platform | own check |
 | Mutants | sign-off's bars | pass; the two survivors (93, 100) change no port and fail the clock-gate checks of `tb/unit/gating` | sign-off mutants |
 | Coverage | 90% of lines and branches | 96.9% of lines, 95.3% of branches | sign-off coverage |
@@ -101,10 +101,6 @@ with its reason:
   sit on gated trees: 70.9 ps before the mean to 68.8 ps after it against
   62.5, by a walk of run 14's extraction. The stitch now begins each core
   chain on an ungated flop as well, checked on the placed database only.
-- Scan shift check. On run 14's final netlist chains 7 and 8 shift one
-  flop short in the check's simulation, which runs without cell delays; both
-  end on an ungated flop behind the tree's delay buffers, so a race is the
-  suspected cause, not yet confirmed. The other 14 chains pass.
 - Clock tree. The builder balances the gated branches against the ungated
   one coarsely: by gate, the core's flops arrive from 415 to 557 ps at SS
   (run 13), each gate's flops within a few ps. Insertion and skew stay over
