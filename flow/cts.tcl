@@ -188,6 +188,85 @@ source flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Register-tree delay chain
+# The builder pads the tree of each clock's ungated registers with a chain
+# of delay buffers, sized by its own estimate of the gated branches. In run
+# 15 that put the core's port registers, all of them on that tree, up to
+# 105 ps after the mean arrival of all the core's registers at SS, where
+# sign-off allows 62.5 ps. Buffers leave the chain from its end while that
+# brings the middle of the tree's arrival range nearer the clock's mean.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc mid_arrival {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
+}
+
+proc tree_clock_pins {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [[$inst getMaster] getName] in $::env(CTS_BUFFERS)} {
+        lappend queue [$output getNet]
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/CLK]
+      }
+    }
+  }
+  return $pins
+}
+
+set register_trees 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_regs_\d+_(\w+)$} [$inst getName] -> clock]} {
+    continue
+  }
+  incr register_trees
+  set tree_pins [tree_clock_pins [[$inst findITerm Y] getNet]]
+  set clock_pins [all_registers -clock $clock -clock_pins -edge_triggered]
+  set removed 0
+  while 1 {
+    set input [$inst findITerm A]
+    set chain_net [$input getNet]
+    set driver [$chain_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$chain_net getITerms]] != 2} {
+      break
+    }
+    set delay_buffer [$driver getInst]
+    set stage [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] - [get_property [get_pins [$delay_buffer getName]/A] arrival_max_rise]}]
+    set excess [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]
+    if {$excess <= $stage / 2} {
+      break
+    }
+    set upstream [[$delay_buffer findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $chain_net
+    estimate_parasitics -placement
+    incr removed
+    puts [format "cts: %s, %d registers centred %.1f ps after the clock's mean; delay buffer of %.1f ps removed" $clock [llength $tree_pins] $excess $stage]
+  }
+  puts [format "cts: %s, %d delay buffers removed, %d registers now centred %.1f ps from the clock's mean" $clock $removed [llength $tree_pins] [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]]
+}
+if {$register_trees == 0} {
+  error "cts: no tree of ungated registers found (clkbuf_regs_*)"
+}
+
 set slack_report $reports/cts_slack.rpt
 file delete $slack_report
 report_corner_slack $slack_report "after the tree"

@@ -61,8 +61,11 @@ MAX_FANOUT = 24
 
 # clock tree
 # Gates with more sinks than this get copies by location before the chains
-# are stitched (runs/06-clock-tree-trials.rst).
+# are stitched (runs/06-clock-tree-trials.rst), and so do gates whose sinks
+# span more than CLONE_GATE_SPAN_UM (half-perimeter of their box), which
+# spread their flops' clock arrivals (runs/15-ungated-chain-starts.rst).
 CLONE_GATE_SINKS = 400
+CLONE_GATE_SPAN_UM = 110
 
 # Nested gates take the root clock in the RTL and the unit gates are copied
 # by location (runs/06), so every gated flop has one gate above it. Leaf
