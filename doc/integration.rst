@@ -334,11 +334,13 @@ Sign-off found the port budgets met in run 08, with 42 ps of skew between the
 port registers. In run 12 every budget was met, but the port registers of
 the core clock were 71.9 ps apart at SS against sign-off's 62.5: the last
 register of scan chain 11, which drives ``scan_out[11]``, sits on the loop
-filter's gated tree. Run 14 ended every core chain on one of the stream
-unit's ungated flops, but the chains' first registers, also port registers,
-stayed on gated trees (about 71 ps before the mean by the flow's own walk of
-the extraction). The stitch now begins each core chain on an ungated flop
-too; that has not been through a run, and the item is open
+filter's gated tree. The skew is taken against the mean clock arrival of
+all the clock's registers, the same mean that the port budgets count from.
+Since run 15 every core chain begins and ends on one of the stream unit's
+ungated flops, but the tree builder clocks those flops through a chain of
+delay buffers, and in run 15 they sat up to 104.9 ps after that mean at SS.
+The clock tree stage now shortens that chain until the ungated flops are
+centred on the mean; that has not been through a run, and the item is open
 (``signoff/pending``).
 
 Timing models
@@ -392,13 +394,11 @@ fifteen:
 The flops of each domain are split into chains of equal count, ordered by
 clock gate and then by place. Each core chain ends on an ungated flop of the
 stream unit whose value reset defines within eight edges of each clock, so
-that ``scan_out`` is known during reset (run 14), and begins on another
-ungated flop (after run 14, not yet through a run). Run 12 stitched 16
-chains of 1,003 to 1,065 flops, and the scan shift check found every one
-shifting with its traced length and polarity. Run 14 stitched chains of 990
-to 1,065 flops; the check found 14 shifting as traced and chains 7 and 8 one
-flop short in its simulation without cell delays, a listed miss whose cause
-is not yet confirmed (``runs/14-scan-ends-and-eco-parasitics.rst``). The scan flops (SDFH) have only
+that ``scan_out`` is known during reset, and begins on another ungated flop
+(both since run 15). Run 15 stitched chains of 976 to 1,065 flops, and the
+scan shift check found every one shifting with its traced length and
+polarity (the check as changed at 9495b7d, run on run 15's final database).
+The scan flops (SDFH) have only
 a QN output, so every stage inverts and a chain of odd length returns its
 input inverted. ``scan_en`` selects the scan inputs and opens every clock gate
 (``SE`` of each ``ICGx1``). It is timed on ``clk_core`` in both modes and must

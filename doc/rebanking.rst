@@ -211,7 +211,10 @@ Run 13, the same placement and route with another ECO (9e719ee), read worst
 Run 14 (098cda5, a new placement after the scan stitch, two ECO passes) read
 worst +275.5 ps into ``lb_y_hi``'s write data from ``lb_write_pair`` and
 +822.9 ps on the read data (``lb_c_lo``); its own checks gave 3 cycles on
-the same 552 reads and the shape in none of 18 inputs.
+the same 552 reads and the shape in none of 18 inputs. Run 15 (21dc231)
+read worst +286.7 ps, into ``lb_y_lo``'s write data from ``lb_write_pair``,
+and +860.0 ps on the read data (``lb_y_lo``), with the same own-check
+results.
 Run 08 (c673774) gave the same latency on the same 552 reads and found the
 shape in none of its 13 inputs. Run 11's routed database, before its ECO,
 read +331.5 ps on the same line-buffer paths.

@@ -191,3 +191,27 @@ the stage was not reached.
      - 2,362 after the tree, 399 at global route, 340 and 18 in the two ECO passes
      - 325 to 533 (tree stage)
      - 209
+   * - 15-ungated-chain-starts
+     - 21dc231 (stages before the scan stitch as run 14's)
+     - ``make signoff`` with two ECO passes: SIGNOFF FAIL on a stale pending row (hold closed), clocks open (port skew)
+     - +0.011 (sign-off)
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0 (routing); 0 after the second ECO route
+     - 13,533 final
+     - 2,363 after the tree, 503 at global route, 81 and 31 in the two ECO passes
+     - 323.0 to 538.0 (extraction)
+     - 215.0
+   * - 15-ungated-chain-starts (trial t15)
+     - 21dc231 with ``CLONE_GATE_SPAN_UM=110``
+     - global route, then the first ECO's repairs
+     - -0.014 (global route, after repair)
+     - -0.098
+     - +0.004 (FF)
+     - 0
+     - 0 (routing)
+     - -
+     - 1,970 after the tree, 281 at global route, 142 in the first ECO pass
+     - 354.7 to 510.4 (global route, placement estimate)
+     - 155.7
