@@ -186,5 +186,31 @@ What next
 ---------
 
 Run 16 is ``make signoff`` of 54b4741 from a clean checkout (gate copies by
-span, chain trim), started in this session; it reruns from synthesis,
-because the settings changed.
+span, chain trim), started in the same session on 8 threads; it reruns from
+synthesis, because the settings changed. Its gate copies and chains match
+the trial's, and its clock tree stage removed two of the ten chain buffers
+(+48.8 to +3.5 ps), with hold after the tree at -91.5 ps at SS and -66.3 ps
+at FF. Through global route, against run 15 at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - Run 15
+     - Run 16
+   * - SS setup before and after repair
+     - -47.6 ps, -20.2 ps (TNS -188.6 ps)
+     - -55.4 ps, -26.0 ps (TNS -126.8 ps)
+   * - hold buffers after the tree and at global route
+     - 2,363 and 503
+     - 1,657 and 339
+   * - core flops at SS, placement estimate
+     - 372.4 to 533.4 ps (mean 429.0)
+     - 354.5 to 485.1 ps (mean 417.2)
+   * - the 30 core port registers against that mean
+     - +16.0 to +104.4 ps
+     - -40.7 to +47.7 ps
+
+On run 15 this estimate put the worst port register 104.4 ps after the mean,
+and sign-off read 104.9 ps on the extraction. Run 16 did not finish within
+the session; its stages are kept in its build folder for the next one.

@@ -27,8 +27,8 @@ tree builder clocks every port register of the core clock, all ungated
 stream-unit flops, through a chain of ten delay buffers. Since 54b4741 the
 clock tree stage shortens that chain to centre those flops on the mean, and
 gates whose sinks lie far apart get copies by location; neither change has
-been through a full run (run 16 was started on 54b4741 and did not finish
-in the session). Release 1.0 is not declared, since no run is signed off.
+been through a full run (run 16, started on 54b4741, reached detailed
+routing within the session). Release 1.0 is not declared, since no run is signed off.
 
 What is closed: setup, hold, slew and capacitance, clock-pin slew, routing
 (0 violations), DRC, LVS, equivalence, sign-off's RTL-to-netlist
@@ -101,14 +101,17 @@ with its reason:
   builder clocks all 59 of those through a chain of ten delay buffers, so
   they arrive 37.5 to 106.7 ps after the mean by a walk of run 15's
   extraction. The clock tree stage now removes buffers from the end of that
-  chain until those flops are centred on the mean (54b4741; three of ten on
-  run 15's tree); that change has not been through a full run.
+  chain until those flops are centred on the mean (54b4741). Run 16, on
+  that commit, had reached detailed routing when the session ended; at its
+  global route the 30 port registers lay from 40.7 ps before to 47.7 ps
+  after the mean on the placement estimate, which for run 15 read 104.4 ps
+  where sign-off read 104.9 ps.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
   check). The latest flops are the ungated ones above, and gates whose
   sinks span more than about 100 um spread their own flops by up to 95 ps.
-  Gates over 110 um now get copies by location (54b4741); a trial through
-  global route gave 354.7 to 510.4 ps there, against 372.4 to 533.4 ps for
-  run 15, with 615 fewer hold buffers.
+  Gates over 110 um now get copies by location (54b4741). At global route
+  run 16 read 354.5 to 485.1 ps on the placement estimate, against 372.4 to
+  533.4 ps for run 15, with 870 fewer hold buffers (1,996 against 2,866).
 - LANES = 8 misses its rate, as the specification expects.
 - Release 1.0 waits for a signed-off run. The hand-off views are built by
   every `make signoff` from its final database, and were compared by hand
