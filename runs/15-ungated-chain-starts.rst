@@ -212,5 +212,12 @@ at FF. Through global route, against run 15 at the same stage:
      - -40.7 to +47.7 ps
 
 On run 15 this estimate put the worst port register 104.4 ps after the mean,
-and sign-off read 104.9 ps on the extraction. Run 16 did not finish within
-the session; its stages are kept in its build folder for the next one.
+and sign-off read 104.9 ps on the extraction. Run 16's detailed route took
+40 minutes and ended with 0 violations. Routed and extracted, before its
+ECO, it read -27.9 ps of setup at SS (run 15: -61.5 ps) and met hold at
+every corner (+1.3 ps at FF). A walk of that extraction at SS put the core
+flops at 353.5 to 489.0 ps (mean 418.7 ps) and the 30 port registers from
+33.4 ps before to 43.0 ps after the mean; the same walk of run 15's final
+extraction put its ungated flops up to 106.7 ps after. Run 16 stopped in
+its first ECO pass at the end of the session; its stages up to the route
+are kept in its build folder for the next one.

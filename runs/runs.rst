@@ -215,3 +215,15 @@ the stage was not reached.
      - 1,970 after the tree, 281 at global route, 142 in the first ECO pass
      - 354.7 to 510.4 (global route, placement estimate)
      - 155.7
+   * - 15-ungated-chain-starts (run 16)
+     - 54b4741, from a clean checkout
+     - detailed route, then the first ECO's extraction; stopped by the end of the session
+     - -0.028 (routed and extracted, before the ECO)
+     - -0.442
+     - +0.001 (FF)
+     - 0
+     - 0 (routing)
+     - -
+     - 1,657 after the tree, 339 at global route
+     - 353.5 to 489.0 (routed extraction)
+     - 135.5

@@ -27,8 +27,8 @@ tree builder clocks every port register of the core clock, all ungated
 stream-unit flops, through a chain of ten delay buffers. Since 54b4741 the
 clock tree stage shortens that chain to centre those flops on the mean, and
 gates whose sinks lie far apart get copies by location; neither change has
-been through a full run (run 16, started on 54b4741, reached detailed
-routing within the session). Release 1.0 is not declared, since no run is signed off.
+been through a full run (run 16, started on 54b4741, was routed and
+stopped in its first ECO pass when the session ended). Release 1.0 is not declared, since no run is signed off.
 
 What is closed: setup, hold, slew and capacitance, clock-pin slew, routing
 (0 violations), DRC, LVS, equivalence, sign-off's RTL-to-netlist
@@ -102,10 +102,10 @@ with its reason:
   they arrive 37.5 to 106.7 ps after the mean by a walk of run 15's
   extraction. The clock tree stage now removes buffers from the end of that
   chain until those flops are centred on the mean (54b4741). Run 16, on
-  that commit, had reached detailed routing when the session ended; at its
-  global route the 30 port registers lay from 40.7 ps before to 47.7 ps
-  after the mean on the placement estimate, which for run 15 read 104.4 ps
-  where sign-off read 104.9 ps.
+  that commit, was routed with 0 violations and stopped in its first ECO
+  pass when the session ended. A walk of its routed extraction at SS puts
+  the 30 port registers from 33.4 ps before to 43.0 ps after the mean; the
+  same walk of run 15 gave up to 106.7 ps where sign-off read 104.9 ps.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
   check). The latest flops are the ungated ones above, and gates whose
   sinks span more than about 100 um spread their own flops by up to 95 ps.
