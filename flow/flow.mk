@@ -195,18 +195,30 @@ $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
 # run 14 the first pass's +10 ps of setup and hold on its estimate read -3.9
 # ps of setup and -8.1 ps of hold at SS on two endpoints after it
 # (runs/14). The second pass repairs what its route left, with the same
-# script; its reports go to reports/eco2.
+# script; its reports go to reports/eco2. It runs only when the first pass's
+# extraction shows a violation. In run 17 the first pass left none, and the
+# second stopped in its incremental global route on a net whose guides reach
+# two of its three pins (RSZ-0074), so the first pass's database goes on as
+# it is when flow/eco_check.tcl finds it clean.
 eco2: $(FLOW_DIR)/5_4_eco.odb
 
 $(flow_stamps)/eco2: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	mkdir -p $(flow_reports)/eco2
-	INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb REPORTS_DIR=$(flow_reports)/eco2 \
-	  STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl
-	INPUT_ODB=$(FLOW_DIR)/5_4_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports)/eco2 \
-	  $(openroad_tcl) -log $(flow_logs)/5_4_eco_route.log flow/eco_route.tcl
+	rm -f $(flow_reports)/eco2/eco_check.txt
+	INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb REPORTS_DIR=$(flow_reports)/eco2 STAGE_CORNERS="slow typical fast" \
+	  $(openroad_tcl) -log $(flow_logs)/5_4_eco_check.log flow/eco_check.tcl
+	@verdict=$$(cat $(flow_reports)/eco2/eco_check.txt) || exit 1; echo "eco2: $$verdict"; \
+	case "$$verdict" in \
+	  clean) cp $(FLOW_DIR)/5_3_eco.odb $@ ;; \
+	  repair*) INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb REPORTS_DIR=$(flow_reports)/eco2 \
+	      STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl && \
+	    INPUT_ODB=$(FLOW_DIR)/5_4_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports)/eco2 \
+	      $(openroad_tcl) -log $(flow_logs)/5_4_eco_route.log flow/eco_route.tcl ;; \
+	  *) echo "eco2: no verdict in $(flow_reports)/eco2/eco_check.txt"; exit 1 ;; \
+	esac
 
 # fill, final database, netlist, DEF and reports
 final: $(FLOW_DIR)/6_final.odb
