@@ -167,12 +167,13 @@ The limit is 2% per rail, from the chip's supply to every cell of the block.
 Sign-off measures the block's share with the supplies ideal at its M9 pins,
 so the drop of the top-level grid down to those pins adds to it. The top level
 must therefore hold its own drop at the block's pins to 2% less the block's
-measured drop. Run 12 (``runs/12-closure-make-signoff.rst``, a ``make
-signoff`` of the closure changes) measured 1.07% (7.5 mV) static at TT, as
-run 08 (c673774) did with 1.08%. The SRAM loads in that analysis are the figures
+measured drop. Run 17 (``runs/17-release-make-signoff.rst``, the ``make
+signoff`` of release 1.0) measured 1.07% (7.5 mV) static at TT, as runs 12
+and 15 did, so the top level may lose at most 0.93% down to the block's
+pins. The SRAM loads in that analysis are the figures
 of the specification (2.0 mW for each 256x128 and the 64x256, 1.2 mW for the
 256x64, 0.8 mW for the 256x32 and each 128x64), since the kit's SRAM models
-are abstract, so the block's figure is an estimate. Run 12 gave 50.7 mW on the
+are abstract, so the block's figure is an estimate. Run 17 gave 51.3 mW on the
 sustained workload, 35.3 mW of it those SRAM loads.
 
 Clocks
@@ -207,12 +208,13 @@ its hold check. A top level that times the block from its netlist and SPEF
 must keep these exceptions as the hand-off SDC gives them. An asynchronous
 clock group in their place would drop the bound.
 
-Each clock reaches its registers through the block's own tree. In run 12,
-sign-off measured a mean arrival of 461.7 ps at SS on the core clock (342.3
-ps at TT, 275.3 ps at FF) and 283.1 ps on the fabric clock, with 201.6 ps of
-skew on the core clock; the tree is not yet at its targets (450 ps of
-insertion and 100 ps of skew at SS), see ``signoff/pending``. The timing models include this insertion in their arcs from
-the clock pins.
+Each clock reaches its registers through the block's own tree. In run 17,
+sign-off measured a mean arrival of 398.0 ps at SS on the core clock (292.6
+ps at TT, 233.2 ps at FF) and 275.4 ps on the fabric clock, with 126.6 ps of
+skew on the core clock. The own check reads 313.5 to 493.8 ps on the core
+clock at SS, over the aims of 450 ps of insertion and 100 ps of skew (see
+``signoff/pending``). The timing models include this insertion in their
+arcs from the clock pins.
 
 Resets
 ------
@@ -330,18 +332,16 @@ delay is 0 on every port. The SDC drives every input with
      - input delay 0, at most 1,250 to the synchroniser
      - as functional
 
-Sign-off found the port budgets met in run 08, with 42 ps of skew between the
-port registers. In run 12 every budget was met, but the port registers of
-the core clock were 71.9 ps apart at SS against sign-off's 62.5: the last
-register of scan chain 11, which drives ``scan_out[11]``, sits on the loop
-filter's gated tree. The skew is taken against the mean clock arrival of
-all the clock's registers, the same mean that the port budgets count from.
-Since run 15 every core chain begins and ends on one of the stream unit's
-ungated flops, but the tree builder clocks those flops through a chain of
-delay buffers, and in run 15 they sat up to 104.9 ps after that mean at SS.
-The clock tree stage now shortens that chain until the ungated flops are
-centred on the mean; that has not been through a run, and the item is open
-(``signoff/pending``).
+Sign-off measures the port registers against the mean clock arrival of all
+the clock's registers, the same mean that the port budgets count from, and
+holds them within 5% of the period. Every core chain begins and ends on an
+ungated flop of the stream unit, and the clock tree stage trims the delay
+chain ahead of those flops until they are centred on the clock's mean. In
+run 17 the 30 port registers of the core clock lay within 54.5 ps of the
+mean at SS (49.8 at TT, 46.0 at FF) against 62.5, and the 1,036 of the
+fabric clock within 21.4 ps against 100; every port budget was met. Runs 12
+to 15 missed on the core clock (up to 104.9 ps in run 15), before the chain
+was trimmed.
 
 Timing models
 -------------
@@ -395,9 +395,9 @@ The flops of each domain are split into chains of equal count, ordered by
 clock gate and then by place. Each core chain ends on an ungated flop of the
 stream unit whose value reset defines within eight edges of each clock, so
 that ``scan_out`` is known during reset, and begins on another ungated flop
-(both since run 15). Run 15 stitched chains of 976 to 1,065 flops, and the
+(both since run 15). Run 17 stitched chains of 975 to 1,065 flops, and the
 scan shift check found every one shifting with its traced length and
-polarity (the check as changed at 9495b7d, run on run 15's final database).
+polarity on run 17's final database.
 The scan flops (SDFH) have only
 a QN output, so every stage inverts and a chain of odd length returns its
 input inverted. ``scan_en`` selects the scan inputs and opens every clock gate
@@ -443,17 +443,18 @@ buffers that were planned on it now use pairs of 256x128 macros
   searches the netlists, the masters and instances of every database and
   every file of the platform copy for the name.
 
-In run 12 the own check found no instance in 16 inputs (the two netlists,
-the 13 databases of the flow and the run-time platform); run 08 found none
-in 13. The top level must not bring the shape back through its own
+In run 17 the own check found no instance in 17 inputs (the two netlists,
+the databases of the flow and the run-time platform); runs 08, 12 and 15
+found none either. The top level must not bring the shape back through its own
 libraries.
 
 Views compared by hand
 ----------------------
 
-The views of run 12 (``make handoff HANDOFF_RUN=12`` inside its ``make
-signoff``, headers naming commit 2226625) were read against each other at a
-few pins and arcs. This is a reading of samples, not a full comparison.
+The views of run 17 (``make handoff HANDOFF_RUN=17`` inside its ``make
+signoff``, headers naming commit 2271c4ec51ce) were read against each other
+at a few pins and arcs, the GDS through KLayout's reader and the LEF and
+Liberty as text. This is a reading of samples, not a full comparison.
 
 .. list-table:: LEF abstract against the GDS
    :header-rows: 1
@@ -466,27 +467,27 @@ few pins and arcs. This is a reading of samples, not a full comparison.
      - 40/2 label at 0.042 82.140; 40/251 box 0 82.128 0.084 82.152
    * - ``rst_core_n``
      - M4, 0 82.320 0.084 82.344
-     - 40/2 label; 40/251 box 0 82.320 0.084 82.344
+     - 40/2 label at 0.042 82.332; 40/251 box 0 82.320 0.084 82.344
    * - ``scan_in[0]``
      - M4, 0 84.048 0.084 84.072
-     - 40/2 label; 40/251 box 0 84.048 0.084 84.072
+     - 40/2 label at 0.042 84.060; 40/251 box 0 84.048 0.084 84.072
    * - ``scan_out[15]``
      - M4, 0 84.144 0.084 84.168
-     - 40/2 label; 40/251 box 0 84.144 0.084 84.168
+     - 40/2 label at 0.042 84.156; 40/251 box 0 84.144 0.084 84.168
    * - ``s_axis_cmp_tdata[0]``
      - M5, 96.336 0 96.360 0.084
      - 50/2 label at 96.348 0.042; 50/251 box 96.336 0 96.360 0.084
    * - ``m_axis_pix_tdata[0]``
      - M5, 117.744 172.716 117.768 172.800
-     - 50/2 label; 50/251 box 117.744 172.716 117.768 172.800
-   * - ``VDD`` (one strap)
-     - M9, 5.36 2.151 6.96 170.649
+     - 50/2 label at 117.756 172.758; 50/251 box 117.744 172.716 117.768 172.800
+   * - ``VDD`` (strap at x = 5.36)
+     - M9, 5.36 2.151 6.96 170.649 (one of ten rectangles)
      - 90/2 label at 6.160 86.400; 90/251 box 5.360 2.151 6.960 170.649
 
 The LEF's size (204.336 by 172.8) is the die, and its 304 pins match the
 pin list's 322 rows once the supply straps (20 rows for VDD and VSS) are
-counted as the two pins they belong to. Each pin above has the same place in
-``harissa_idec_pins.csv``.
+counted as the two pins they belong to. Each signal pin above has the same
+edge, layer and centre in ``harissa_idec_pins.csv``.
 
 .. list-table:: Slow Liberty model against the functional SDC (ps)
    :header-rows: 1
@@ -495,25 +496,27 @@ counted as the two pins they belong to. Each pin above has the same place in
      - Liberty arc (slow), against the clock pin
      - SDC budget, against the registers' mean clock arrival
    * - ``s_axis_cmp_tvalid``
-     - setup 241.1, hold 124.5, on ``clk_fabric``
+     - setup 254.1 (rise) and 215.4 (fall), hold 105.9 and 84.1, on
+       ``clk_fabric``
      - input delay at most 900 and at least 0 of 2,000
    * - ``s_axis_cmp_tready``
-     - clock to output 841.1 to 955.7 over the load table
+     - clock to output 779.4 to 1,078.8 over the load table (1.44 to 92.16
+       fF), 801.5 to 874.1 at 11.52 fF
      - output delay 900
    * - ``m_axis_pix_tvalid``
-     - clock to output 616.8 to 731.4
+     - clock to output 615.3 to 847.0, 642.3 to 649.7 at 11.52 fF
      - output delay 1,000
    * - ``m_axis_pix_tready``
-     - setup 453.9, hold 127.3
+     - setup 452.1 and 505.5, hold 124.1 and 75.3
      - input delay at most 1,000 and at least 0
 
 The model counts from the clock pin and the SDC from the registers' mean
-arrival, 283.1 ps later at SS on the fabric clock (run 12's sign-off). On
+arrival, 275.4 ps later at SS on the fabric clock (run 17's sign-off). On
 that basis each arc sits inside its budget: an input that arrives 900 ps
-after the mean arrival reaches the pin's setup time with 2,000 - 241.1 -
-(900 + 283.1) = 575.8 ps to spare, an input held 0 ps after the mean arrival
-is held 283.1 ps after the clock pin against 124.5 ps of hold, and the
-outputs are valid 841.1 to 955.7 ps (``s_axis_cmp_tready``) and 616.8 to
-731.4 ps (``m_axis_pix_tvalid``) after the clock pin, against the 1,100 +
-283.1 and 1,000 + 283.1 ps that their output delays leave of the period.
-
+after the mean arrival reaches the pin's setup time with 2,000 - 254.1 -
+(900 + 275.4) = 570.5 ps to spare, an input held 0 ps after the mean
+arrival is held 275.4 ps after the clock pin against 105.9 ps of hold, and
+at the SDC's 10 fF load the outputs are valid by 874.1 ps
+(``s_axis_cmp_tready``) and 649.7 ps (``m_axis_pix_tvalid``) after the
+clock pin, against the 1,100 + 275.4 and 1,000 + 275.4 ps that their
+output delays leave of the period.

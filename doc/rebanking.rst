@@ -177,11 +177,11 @@ to north. The shorter macros stand south of them.
 Measured results
 ----------------
 
-The figures come from run 12 (``runs/12-closure-make-signoff.rst``), a
-``make signoff`` of the closure changes at commit 2226625, and the read
-path's slack from its final database by ``make line-buffer-slack`` (the
-paths into each macro's request, address and write-data pins, and from its
-read data to the loop filter's registers, at SS on the extraction).
+The figures come from run 17 (``runs/17-release-make-signoff.rst``), the
+``make signoff`` of release 1.0 at commit 2271c4e, and the read path's slack
+from its final database by ``make line-buffer-slack`` (the paths into each
+macro's request, address and write-data pins, and from its read data to the
+loop filter's registers, at SS on the extraction).
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +193,41 @@ read data to the loop filter's registers, at SS on the extraction).
    * - latency of every line-buffer read in the own check
      - at most 3 cycles
      - 3 cycles on each of 552 reads in 10 cases
-     - run 12, commit 2226625
+     - run 17, commit 2271c4e
    * - setup slack of the line-buffer paths at SS
      - no violation
-     - worst +295.6 ps, into ``lb_c_hi``'s write data from
-       ``lb_write_pair``; read data to the loop filter +842.6 ps at worst
-       (``lb_y_hi``)
-     - run 12, commit 2226625, ``make line-buffer-slack``
+     - worst +281.4 ps, into ``lb_c_hi``'s write data from
+       ``lb_write_pair``; read data to the loop filter +824.2 ps at worst
+       (``lb_c_lo``)
+     - run 17, commit 2271c4e, ``make line-buffer-slack``
    * - instances of the withdrawn 256x256 shape
      - none
-     - none in 16 inputs (the two netlists, the 13 databases of the flow,
-       the run-time platform)
-     - run 12, commit 2226625
+     - none in 17 inputs (the two netlists, the databases of the flow, the
+       run-time platform)
+     - run 17, commit 2271c4e
 
-Run 13, the same placement and route with another ECO (9e719ee), read worst
-+284.1 ps into ``lb_c_hi``'s write data and +853.9 ps on the read data.
-Run 14 (098cda5, a new placement after the scan stitch, two ECO passes) read
-worst +275.5 ps into ``lb_y_hi``'s write data from ``lb_write_pair`` and
-+822.9 ps on the read data (``lb_c_lo``); its own checks gave 3 cycles on
-the same 552 reads and the shape in none of 18 inputs. Run 15 (21dc231)
-read worst +286.7 ps, into ``lb_y_lo``'s write data from ``lb_write_pair``,
-and +860.0 ps on the read data (``lb_y_lo``), with the same own-check
-results.
-Run 08 (c673774) gave the same latency on the same 552 reads and found the
-shape in none of its 13 inputs. Run 11's routed database, before its ECO,
-read +331.5 ps on the same line-buffer paths.
+.. list-table:: Line-buffer slack at SS by macro, run 17 (ps)
+   :header-rows: 1
+
+   * - Macro
+     - Into the macro
+     - Read data to the loop filter
+   * - ``lb_y_lo``
+     - +318.4
+     - +848.6
+   * - ``lb_y_hi``
+     - +318.7
+     - +843.3
+   * - ``lb_c_lo``
+     - +295.5
+     - +824.2
+   * - ``lb_c_hi``
+     - +281.4
+     - +828.2
+
+Earlier runs read the same paths within a few ps of these. Run 12
+(2226625) read worst +295.6 ps into ``lb_c_hi``'s write data and +842.6 ps
+on the read data, run 13 +284.1 and +853.9, run 14 (098cda5) +275.5 and
++822.9, and run 15 (21dc231) +286.7 and +860.0. The own checks of runs 08
+(c673774), 12, 14 and 15 gave 3 cycles on the same 552 reads and found no
+instance of the withdrawn shape.

@@ -147,6 +147,12 @@ release. Every other bench test passes at LANES 4 and 8. LANES = 8 misses its 64
 cycles, as the specification expects for LANES above 4: the filter program
 and the packer keep the buffer round trip above 200 cycles for two MBs, and
 ``mode_bins`` runs at one bin per cycle, since its 119 bins exceed 64.
+Both widths were run again at 67e8c15, whose RTL and bench are those of
+release 1.0: at LANES = 4 all 12 bench tests pass at 123 and 126 cycles per
+MB, and at LANES = 8 the workload runs at 108 and ``mode_bins`` fails at 120
+against 64, the other 11 tests passing. At LANES = 8 the alpha stream alone
+bounds the rate, since an MB's 256 alpha bytes arrive at 4 bytes per 2 ns
+fabric cycle, 102.4 core cycles.
 
 Assertions in the RTL
 ---------------------

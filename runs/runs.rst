@@ -227,3 +227,15 @@ the stage was not reached.
      - 1,657 after the tree, 339 at global route
      - 353.5 to 489.0 (routed extraction)
      - 135.5
+   * - 17-release-make-signoff
+     - 67e8c15 through the first ECO pass, then 2271c4e, from a clean checkout
+     - ``make signoff``, second ECO pass not needed: SIGNOFF PASS; own clock tree check fails its aims
+     - +0.009 (sign-off)
+     - 0
+     - +0.007 (FF)
+     - 0
+     - 0 (routing); 0 after the ECO route
+     - 13,479 final
+     - 1,657 after the tree, 335 at global route, 22 in the ECO
+     - 313.5 to 493.8 (extraction)
+     - 180.3
