@@ -159,8 +159,8 @@ and 22 in the ECO, 2,014 in all (run 15: 2,978).
 Own checks
 ----------
 
-By ``make own-checks`` on run 17's final database, with the arguments
-that ``make signoff`` gives it, run beside sign-off:
+By ``make signoff``'s own run of ``make own-checks`` after sign-off, and
+by the same command run beside sign-off, with equal results:
 
 .. list-table::
    :header-rows: 1
@@ -186,11 +186,4 @@ ran again at 67e8c15: all 12 tests pass at LANES = 4 (123 and 126 cycles
 per MB), and at LANES = 8 ``mode_bins`` fails at 120 against 64.
 
 ``signoff run --release`` on the same build, at ``-j 4`` with its own
-``--out``: @RELEASE@.
-
-Not checked
------------
-
-``make signoff``'s own run of the own checks, after sign-off, was still
-going when the run was recorded; the table above is from the identical
-``make own-checks`` run beside it.
+``--out``: **SIGNOFF FAIL** (27 passed; failed: equiv, rtl). Its equiv check ended in an error, with 20 registers' next states undecided (``u_packer.hdr_code_q[2]`` and 19 more), and its rtl check reported 682 of 15,590 registers' next states and 142 of 1,226 macro inputs different from the RTL (``u_alpha.u_gradient_loop.d_negative_q`` and ``u_tile_store``'s address among them). The ordinary run on the same build passed both: 16,130 of 16,201 registers proved equal to the RTL and 0 differences in 64 random runs of 20,000 cycles. The two runs disagree, and the cause was not investigated before this record was written. The failures are open items of the release.

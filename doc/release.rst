@@ -1,0 +1,135 @@
+Release 1.0
+===========
+
+Harissa-IDEC 1.0 is the design at commit 2271c4e, built at LANES = 2. Its
+figures come from run 17, a ``make signoff`` of that commit from a clean
+checkout on 8 threads (``runs/17-release-make-signoff.rst``). Sign-off gave
+SIGNOFF PASS (28 checks pass, 6 have nothing to judge) at ``harissa_idec``. Of the project's own checks, five pass and
+the clock tree check fails on its aims of 450 ps of insertion and 100 ps of
+skew, so the block is not signed off on the project's own checks.
+
+What is delivered
+-----------------
+
+The repository holds everything that builds the block: the RTL
+(``rtl/``), the Python reference model, the top-level and unit testbenches,
+the constraints of the functional and scan shift modes, the flow from
+synthesis through the ECO stage to GDS, the sign-off configuration with its
+locked limits and pending list, and the own checks. The documents are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Document
+     - Contents
+   * - ``doc/spec.rst``
+     - the specification, with its floorplan, clocking and budgets
+   * - ``doc/interface.rst``
+     - what is seen at the ports and registers
+   * - ``doc/integration.rst``
+     - the integration notes for the top level, with run 17's views compared
+       by hand
+   * - ``doc/rebanking.rst``
+     - the line buffers on pairs of 256x128 macros, with run 17's figures
+   * - ``doc/design_review.rst``
+     - the review findings and the test or run that covers each
+   * - ``doc/verification.rst``
+     - the benches, assertions, mutants, coverage and own checks
+   * - ``runs/``
+     - the run records and table, run 17's layout picture, path excerpts
+       and sign-off figures (``runs/signoff.csv``)
+
+Views
+-----
+
+No built view is committed. ``make signoff`` builds the flow, then the
+hand-off views from the final routed database, then runs sign-off and the
+own checks. ``make handoff HANDOFF_RUN=17`` builds the views alone once
+``build/flow/6_final.odb`` exists. They are written to
+``build/flow/handoff/``. Each text view begins with a line that names the
+commit and run, and ``manifest.txt`` lists the SHA-256 sum of every view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``harissa_idec.gds``
+     - the filled layout with the cell and SRAM layouts merged
+   * - ``harissa_idec.lef``
+     - the abstract: signal pins on M4 (west) and M5 (south and north),
+       supply straps on M9
+   * - ``harissa_idec_slow.lib``, ``harissa_idec_typical.lib``, ``harissa_idec_fast.lib``
+     - timing models at SS, TT and FF, each written in a session of its own
+   * - ``harissa_idec.v``
+     - the routed netlist with scan
+   * - ``harissa_idec_slow.spef``, ``harissa_idec_typical.spef``, ``harissa_idec_fast.spef``
+     - parasitics, equal at the three corners, since the kit has one rule set
+   * - ``harissa_idec.func.sdc``, ``harissa_idec.shift.sdc``
+     - the constraints of both modes
+   * - ``harissa_idec_pins.csv``
+     - the pin order by edge, position and layer
+
+What was run
+------------
+
+- ``make signoff`` at 2271c4e (run 17): synthesis to GDS, the hand-off
+  views, and sign-off's full run with ``--record``, which gave SIGNOFF PASS. The
+  stages up to the first ECO pass ran at 67e8c15, whose flow inputs are the
+  same (the run record explains the move).
+- ``signoff run --release`` once on run 17's build: **SIGNOFF FAIL** (27 passed; failed: equiv, rtl). Its equiv check ended in an error, with 20 registers' next states undecided (``u_packer.hdr_code_q[2]`` and 19 more), and its rtl check reported 682 of 15,590 registers' next states and 142 of 1,226 macro inputs different from the RTL (``u_alpha.u_gradient_loop.d_negative_q`` and ``u_tile_store``'s address among them). The ordinary run on the same build passed both: 16,130 of 16,201 registers proved equal to the RTL and 0 differences in 64 random runs of 20,000 cycles. The two runs disagree, and the cause was not investigated before this record was written. The failures are open items of the release.
+- The own checks, by ``make own-checks`` on run 17's final database:
+  four-state reset, scan shift through all 16 chains, the placed cell count
+  (87,459, +2.9% against 85,000), the withdrawn shape (none in 17 inputs) and
+  the line-buffer latency (3 cycles on 552 reads) pass; the clock tree
+  check fails (313.5 to 493.8 ps at SS, 180.3 ps of skew).
+- ``make line-buffer-slack`` on run 17's final database: worst +281.4 ps at
+  SS.
+- The hand-off views were compared by hand at seven pins and four ports
+  (``doc/integration.rst``).
+- The bench at LANES = 4 and 8 (``make bench-lanes4`` and ``make
+  bench-lanes8``) at 67e8c15, whose RTL and bench are this release's: all
+  12 tests pass at LANES = 4 (123 cycles per MB on the workload, 126 on 119
+  mode bins); at LANES = 8 ``mode_bins`` fails at 120 against 64 and the
+  other 11 pass, with 108 on the workload.
+- CI (``make ci``) passed on a clean dry run of 67e8c15.
+
+What was not run
+----------------
+
+- The kit has no LVS deck. Sign-off's LVS traces the GDS's metal and vias to
+  the cells' pins, with the SRAMs as black boxes, and extracts no device.
+- The SRAMs have abstract views at the typical corner only, so every timing
+  arc through an SRAM, and the IR drop with the SRAMs' specified loads, are
+  estimates.
+- Dynamic IR drop and electromigration were not analysed.
+- No silicon exists.
+
+What stays open
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Best figure
+     - Cause
+   * - clock tree insertion and skew (own check)
+     - 313.5 to 493.8 ps and 180.3 ps at SS, 110.6 ps at FF, run 17
+     - the tree builder balances the gated subtrees from its own estimate
+       with delay buffers ahead of each gate; three attempts are listed in
+       ``signoff/pending``
+   * - rate at LANES = 8
+     - 108 cycles per MB on the workload, 120 on 119 mode bins, against 64
+     - an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha
+       stream at 500 MHz, and the tile store's single port serves about 84
+       accesses per MB
+   * - the second ECO pass's incremental global route
+     - stopped on run 17's first-pass database (RSZ-0074)
+     - one net's guides reach two of its three pins; the pass is not needed
+       when the first leaves no violation, as in run 17
+   * - ``signoff run --release``
+     - SIGNOFF FAIL on run 17's build: equiv undecided on 20 registers, rtl
+       reporting 682 registers and 142 macro inputs different
+     - not found; the ordinary sign-off run on the same build passed both
+       checks
