@@ -8,6 +8,27 @@ SIGNOFF PASS (28 checks pass, 6 have nothing to judge) at ``harissa_idec``. Of t
 the clock tree check fails on its aims of 450 ps of insertion and 100 ps of
 skew, so the block is not signed off on the project's own checks.
 
+Note: a clean rebuild stopped
+-----------------------------
+
+Run 18, ``make signoff`` with the Makefile's defaults (8 flow threads) on a
+clean clone of 5f238be (flow inputs equal to 2271c4e) with an empty build
+folder, on a 15-core AMD EPYC machine with 47 GB, stopped after 2 h 47 min
+in the second ECO pass, with no GDS and no sign-off verdict
+(``runs/18-clean-rebuild-of-1.0.rst``)::
+
+  eco2: repair: slow setup -6.5 ps
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_filter/lb_y_rdata\[137\]$_DFFE_PP_/QN' and net 'u_filter/_02315_' at grid (25365, 88065): found route to 2 pins, expected 3
+  Error: eco.tcl, 72 RSZ-0074
+
+Its first ECO pass read +11.1 ps of setup at SS on its own estimate and
+-6.5 ps after its route, where run 17 (a 15-core Intel Xeon at 2.00 GHz)
+read +15.2 and +9.4 ps. The figures differ from machine to machine from the
+clock tree on, even at a fixed thread count. So a clean ``make signoff`` of
+release 1.0 does not give SIGNOFF PASS on every machine: on that one it
+gives no verdict. Release 1.0 stays declared on 2271c4e with run 17's
+figures, with this note.
+
 What is delivered
 -----------------
 

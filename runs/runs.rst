@@ -239,3 +239,15 @@ the stage was not reached.
      - 1,657 after the tree, 335 at global route, 22 in the ECO
      - 313.5 to 493.8 (extraction)
      - 180.3
+   * - 18-clean-rebuild-of-1.0
+     - 5f238be (flow inputs of 2271c4e), from a clean checkout, 15-core AMD EPYC
+     - ``make signoff``: stopped in the second ECO pass (RSZ-0074), no verdict
+     - -0.0065 (first ECO pass, extracted)
+     - -0.0096
+     - +0.005 (FF)
+     - -
+     - -
+     - -
+     - 1,656 after the tree
+     - -
+     - -

@@ -26,6 +26,23 @@ own checks; that item and the rate at LANES = 8 are listed in
 `signoff/pending` with their causes (What is open, below). `signoff run
 --release` on run 17's build: **SIGNOFF FAIL** (27 passed; failed: equiv, rtl). Its equiv check ended in an error, with 20 registers' next states undecided (`u_packer.hdr_code_q[2]` and 19 more), and its rtl check reported 682 of 15,590 registers' next states and 142 of 1,226 macro inputs different from the RTL (`u_alpha.u_gradient_loop.d_negative_q` and `u_tile_store`'s address among them). The ordinary run on the same build passed both: 16,130 of 16,201 registers proved equal to the RTL and 0 differences in 64 random runs of 20,000 cycles. The two runs disagree, and the cause was not investigated before this record was written. The failures are open items of the release.
 
+**A clean rebuild of release 1.0 stopped (run 18).** `make signoff` with
+the Makefile's defaults on a clean clone of 5f238be (flow inputs equal to
+2271c4e), on a 15-core AMD EPYC machine with 47 GB, stopped after 2 h 47 min
+in the second ECO pass with no GDS and no verdict
+(`runs/18-clean-rebuild-of-1.0.rst`):
+
+```
+eco2: repair: slow setup -6.5 ps
+[ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_filter/lb_y_rdata\[137\]$_DFFE_PP_/QN' and net 'u_filter/_02315_' at grid (25365, 88065): found route to 2 pins, expected 3
+Error: eco.tcl, 72 RSZ-0074
+```
+
+Its first ECO pass read -6.5 ps of setup at SS after its route, where run
+17 read +9.4 ps: the figures differ from machine to machine from the clock
+tree on. So a clean `make signoff` of release 1.0 does not give SIGNOFF PASS
+on every machine. Release 1.0 stays declared as it was, with this note.
+
 ## Targets and measured results
 
 Figures from run 17's `make signoff` (2271c4e) unless a row says otherwise.
