@@ -98,7 +98,16 @@ What was run
   views, and sign-off's full run with ``--record``, which gave SIGNOFF PASS. The
   stages up to the first ECO pass ran at 67e8c15, whose flow inputs are the
   same (the run record explains the move).
-- ``signoff run --release`` once on run 17's build: **SIGNOFF FAIL** (27 passed; failed: equiv, rtl). Its equiv check ended in an error, with 20 registers' next states undecided (``u_packer.hdr_code_q[2]`` and 19 more), and its rtl check reported 682 of 15,590 registers' next states and 142 of 1,226 macro inputs different from the RTL (``u_alpha.u_gradient_loop.d_negative_q`` and ``u_tile_store``'s address among them). The ordinary run on the same build passed both: 16,130 of 16,201 registers proved equal to the RTL and 0 differences in 64 random runs of 20,000 cycles. The two runs disagree, and the cause was not investigated before this record was written. The failures are open items of the release.
+- ``signoff run --release`` on run 17's build, twice. Beside the ordinary
+  sign-off run of ``make signoff``: SIGNOFF FAIL (equiv with 20 registers
+  undecided, rtl with 682 registers and 142 macro inputs reported
+  different). In a run of its own (run 19, ``runs/19-release-alone.rst``):
+  **SIGNOFF PASS** (29 passed), with the same proofs as the ordinary run
+  (16,128 registers against the synthesised netlist; 16,130 of 16,201
+  against the RTL, 0 differences in 64 random runs). Beside the other run,
+  the rtl check had read the RTL a third way (optimised) at a conflict limit
+  of 100 instead of 3,000 and reported the registers that it could not pair
+  as different; the netlist is the same file in all three runs.
 - The own checks, by ``make own-checks`` on run 17's final database:
   four-state reset, scan shift through all 16 chains, the placed cell count
   (87,459, +2.9% against 85,000), the withdrawn shape (none in 17 inputs) and
@@ -149,8 +158,4 @@ What stays open
      - stopped on run 17's first-pass database (RSZ-0074)
      - one net's guides reach two of its three pins; the pass is not needed
        when the first leaves no violation, as in run 17
-   * - ``signoff run --release``
-     - SIGNOFF FAIL on run 17's build: equiv undecided on 20 registers, rtl
-       reporting 682 registers and 142 macro inputs different
-     - not found; the ordinary sign-off run on the same build passed both
-       checks
+

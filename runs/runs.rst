@@ -251,3 +251,15 @@ the stage was not reached.
      - 1,656 after the tree
      - -
      - -
+   * - 19-release-alone
+     - run 17's build (2271c4e), 15-core Intel Xeon
+     - ``signoff run --release`` alone: SIGNOFF PASS (29 passed)
+     - +0.009 (sign-off)
+     - 0
+     - +0.007 (FF)
+     - -
+     - 0
+     - 13,479 final
+     - -
+     - -
+     - -

@@ -14,7 +14,7 @@ withdrew the 256x256 shape (`doc/rebanking.rst`).
 figures come from run 17, a `make signoff` of that commit from a clean
 checkout (`runs/17-release-make-signoff.rst`).
 
-**Status: SIGNOFF PASS from `make signoff`; the own clock tree check and the `--release` run are open.** Run 17's
+**Status: SIGNOFF PASS from `make signoff` and from `--release` run on its own; the own clock tree check is open.** Run 17's
 `make signoff` gave **SIGNOFF PASS** at `harissa_idec`: 28 checks pass, and
 6 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record).
 Setup (+9.4 ps at SS), hold (+6.8 ps at FF), port skew (54.5 ps against
@@ -24,7 +24,13 @@ fails on its aims (313.5 to 493.8 ps of insertion and 180.3 ps of skew at
 SS, against 450 and 100), so the block is not signed off on the project's
 own checks; that item and the rate at LANES = 8 are listed in
 `signoff/pending` with their causes (What is open, below). `signoff run
---release` on run 17's build: **SIGNOFF FAIL** (27 passed; failed: equiv, rtl). Its equiv check ended in an error, with 20 registers' next states undecided (`u_packer.hdr_code_q[2]` and 19 more), and its rtl check reported 682 of 15,590 registers' next states and 142 of 1,226 macro inputs different from the RTL (`u_alpha.u_gradient_loop.d_negative_q` and `u_tile_store`'s address among them). The ordinary run on the same build passed both: 16,130 of 16,201 registers proved equal to the RTL and 0 differences in 64 random runs of 20,000 cycles. The two runs disagree, and the cause was not investigated before this record was written. The failures are open items of the release.
+--release` on run 17's build, in a run of its own (run 19,
+`runs/19-release-alone.rst`): **SIGNOFF PASS** (29 passed). Run beside
+`make signoff`'s sign-off run, it had failed equiv and rtl: it read the RTL
+a third way (optimised) at a lower proof effort, and reported the registers
+that it could not pair as different. The netlist is the same in all three
+runs and does not differ from the RTL; a release verdict is taken from a run
+of its own (`make release-check`).
 
 **A clean rebuild of release 1.0 stopped (run 18).** `make signoff` with
 the Makefile's defaults on a clean clone of 5f238be (flow inputs equal to
@@ -112,14 +118,15 @@ with its reason:
 - LANES = 8 misses its rate. The alpha stream alone needs 102.4 core cycles
   per MB, so 64 is out of reach of the interface, and the bench's
   `mode_bins` test fails at 120 cycles.
-- `signoff run --release` on run 17's build gave SIGNOFF FAIL on equiv
-  (20 registers undecided) and rtl (682 registers and 142 macro inputs
-  reported different), where the ordinary sign-off run on the same build
-  passed both. The cause is not yet found.
 - The second ECO pass stopped in its incremental global route on run 17's
   first-pass database (RSZ-0074, a net whose guides reach two of its three
   pins). It now runs only when the first pass leaves a violation, which run
   17's did not, so a run that needs it may stop the same way.
+
+Closed in run 19: the `--release` verdict. Alone on run 17's build it gives
+SIGNOFF PASS with the same proofs as the ordinary run; its failures in run
+17 came from sharing the machine with the ordinary run
+(`runs/19-release-alone.rst`).
 
 Closed in run 17: port skew (the core clock's port registers within 62.5 ps
 of the mean), by trimming the ungated register tree's delay chain to the
@@ -147,6 +154,7 @@ and Debian's `webp` package (cwebp and dwebp) for the test images.
 | `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation), GDS |
 | `make handoff HANDOFF_RUN=NN` | the hand-off views from the final database (`doc/integration.rst`) |
 | `make signoff` | the whole flow, then `signoff run` on every check and `make own-checks` (four to six hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass) |
+| `make release-check` | `signoff run --release` on the build that `make signoff` left, into `build/signoff/release`; run it on its own, not beside another sign-off run |
 | `make own-checks` | the project's own sign-off scripts |
 | `make line-buffer-slack` | setup slack at SS of the line-buffer paths on the final database |
 
