@@ -818,3 +818,35 @@ The own cell-count check holds the placed design to the corrected plan
 within 10%. Clock-tree and hold buffers come on top of the plan and are the
 flow's to keep small. A scan flop costs 0.36 um2, so no stage buffer larger
 than one 4x4 block or the coefficient FIFO is held in flops.
+
+Closure margins
+---------------
+
+Sign-off judges the final extraction against zero slack and its own limits.
+The figures of a run differ from machine to machine from the clock tree on,
+even at a fixed thread count (run 17 on a 15-core Intel Xeon and run 18 on a
+15-core AMD EPYC read -42.7 and -59.9 ps of setup at SS before the ECO), and
+the ECO's route draws every net anew, so the flow closes each class with a
+margin that covers what its last step can move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Margin
+     - Why
+   * - setup at SS
+     - the ECO repairs to +30 ps on its own estimate
+     - the worst path lost 5.8 ps (run 17) and 17.6 ps (run 18) from the
+       ECO's estimate to its route's extraction; its route changes the
+       extracted capacitance of 14,299 of 32,418 untouched nets by more
+       than 5% (runs/20)
+   * - hold at TT and FF
+     - the ECO repairs to +10 ps on its own estimate
+     - hold lost 3.2 ps (run 17) and 5.0 ps (run 18) from the estimate to
+       the route; hold inside a block also reads a few ps worse once it sits
+       in the chip
+   * - a violation left by the first ECO pass
+     - a second pass, started when the first pass's extraction shows one
+     - each pass starts by routing again every net whose guides miss a pin
+       (runs/20), so the second pass runs to its end

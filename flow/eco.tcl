@@ -10,12 +10,12 @@ set_dont_use [split $::env(DONT_USE_CELLS)]
 set_routing_layers -signal $::env(ROUTE_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX) -clock $::env(CLOCK_LAYER_MIN)-$::env(SIGNAL_LAYER_MAX)
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]
+source flow/guides.tcl
 
-# extraction as sign-off does it, one rule set read at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file rootname $::env(ODB)].spef
-write_spef $spef
+# The routed database's extraction, made as sign-off makes it (one rule set
+# read at every corner) by flow/eco_guides.tcl before it routed any net
+# globally again: that routes a net again only after removing its wires.
+set spef $::env(SPEF)
 foreach corner $::flow_corners {
   read_spef -corner $corner $spef
 }
@@ -31,8 +31,8 @@ read_sdc $::env(FUNC_SDC)
 source flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 
+# flow/eco_guides.tcl starts this report in the session before this one
 set slack_report $reports/eco_slack.rpt
-file delete $slack_report
 report_corner_slack $slack_report "routed, extracted, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
@@ -57,6 +57,10 @@ foreach inst [$block getInsts] {
 # at FF on their estimate, read -36.8 ps and -16.2 ps after it. An estimate
 # from placement stopped the incremental route (GRT-0703) in two trials
 # (runs/14).
+# A net whose guides miss one of its pins stops the repairs (RSZ-0074 in
+# run 17's second pass and in the clean rebuild of release 1.0): such nets
+# were routed again globally in a session of their own before this one
+# (flow/eco_guides.tcl).
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::flow_corners {
@@ -72,8 +76,14 @@ set eco_slew_margin_pct 15
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 # Setup is repaired to a margin, since the ECO's route costs its paths some
 # setup: run 11's ECO, repaired to +0.004 ps on this estimate and routed
-# again, read -10.8 ps on its extraction (runs/12).
-set eco_setup_margin_ps 15
+# again, read -10.8 ps on its extraction (runs/12). The route draws every
+# net anew (flow/eco_route.tcl): on run 17, 14,299 of the 32,418 nets over
+# 0.5 fF that the ECO left alone changed their extracted capacitance by more
+# than 5% (from -24.5% to +25.5% between the 1st and 99th percentiles), and
+# the worst path lost 5.8 ps from the pass's estimate to its extraction in
+# run 17 and 17.6 ps in run 18 (runs/20). At 15 ps run 18's first pass ended
+# at -6.5 ps; the margin is 30 ps, which covers both.
+set eco_setup_margin_ps 30
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $::env(REPAIR_SETUP_TNS_PCT) -max_passes $::env(REPAIR_SETUP_MAX_PASSES)
 # Hold repair may use the kit's delay cells, which the blanket rule on
 # fractional drives also bars. Each does the work of two or three BUFx2, and
@@ -159,7 +169,19 @@ close $handle
 # of the changed nets ended with congestion (GRT-0116) in the trial on run
 # 12's route; the congestion report names the regions, and the detailed
 # route, which must end with no violation, settles them.
+# The global router places a pin by its access point, and new, resized and
+# moved cells have none of their own until the detailed router's pin access
+# gives them one: without it, a pin was placed by its shape's middle, a
+# resized inverter whose pin moved across a gcell edge kept its net's old
+# guides, and the second pass stopped on that net (flow/guides.tcl). Pin
+# access therefore runs before the incremental route ends, and any net whose
+# guides still miss a pin's access point is routed again.
+pin_access
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+lassign [guides::reroute_uncovered $block $reports 0] missed rerouted left
+set handle [open $slack_report a]
+puts $handle "guides at the end: $missed pins missed by their nets' guides, $rerouted nets routed again globally, $left pins missed after"
+close $handle
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl):
 # started in this one, after the repair and the incremental global route, it

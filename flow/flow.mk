@@ -52,7 +52,7 @@ define content_stamp
 endef
 
 .PHONY: platform synth floorplan scan-swap pdn global-place clone-gates scan-stitch place cts global-route route eco final gds \
-  layout-images handoff flow signoff eco2 ci-flow ci flow-clean
+  layout-images handoff flow signoff release-check eco2 ci-flow ci flow-clean
 FORCE:
 
 # run-time platform
@@ -183,27 +183,33 @@ $(FLOW_DIR)/5_2_route.odb: $(flow_stamps)/route
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(flow_stamps)/eco: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
-	INPUT_ODB=$(FLOW_DIR)/5_2_route.odb ODB=$(FLOW_DIR)/5_3_eco_placed.odb REPORTS_DIR=$(flow_reports) \
-	  STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_3_eco.log flow/eco.tcl
+	INPUT_ODB=$(FLOW_DIR)/5_2_route.odb ODB=$(FLOW_DIR)/5_3_eco_guides.odb SPEF=$(FLOW_DIR)/5_3_eco_placed.spef \
+	  REPORTS_DIR=$(flow_reports) STAGE_CORNERS=slow $(openroad_tcl) -log $(flow_logs)/5_3_eco_guides.log flow/eco_guides.tcl
+	INPUT_ODB=$(FLOW_DIR)/5_3_eco_guides.odb ODB=$(FLOW_DIR)/5_3_eco_placed.odb SPEF=$(FLOW_DIR)/5_3_eco_placed.spef \
+	  REPORTS_DIR=$(flow_reports) STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_3_eco.log flow/eco.tcl
 	INPUT_ODB=$(FLOW_DIR)/5_3_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
 	  $(openroad_tcl) -log $(flow_logs)/5_3_eco_route.log flow/eco_route.tcl
 
-# The ECO once more on its own route: the route moves the changed nets, and in
+# The ECO once more on its own route: the route moves every net, and in
 # run 14 the first pass's +10 ps of setup and hold on its estimate read -3.9
 # ps of setup and -8.1 ps of hold at SS on two endpoints after it
 # (runs/14). The second pass repairs what its route left, with the same
 # script; its reports go to reports/eco2. It runs only when the first pass's
 # extraction shows a violation. In run 17 the first pass left none, and the
 # second stopped in its incremental global route on a net whose guides reach
-# two of its three pins (RSZ-0074), so the first pass's database goes on as
-# it is when flow/eco_check.tcl finds it clean.
+# two of its three pins (RSZ-0074); so did run 18's, on the same net. Each
+# pass now starts by routing such nets again (flow/eco_guides.tcl), and the
+# first pass's database goes on as it is when flow/eco_check.tcl finds it
+# clean. ECO2=always runs the second pass on a clean first pass too, as on
+# run 17's database in runs/20.
+ECO2 ?= auto
 eco2: $(FLOW_DIR)/5_4_eco.odb
 
 $(flow_stamps)/eco2: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call content_stamp,$< flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),$(ECO2))
 
 $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	mkdir -p $(flow_reports)/eco2
@@ -211,10 +217,14 @@ $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb REPORTS_DIR=$(flow_reports)/eco2 STAGE_CORNERS="slow typical fast" \
 	  $(openroad_tcl) -log $(flow_logs)/5_4_eco_check.log flow/eco_check.tcl
 	@verdict=$$(cat $(flow_reports)/eco2/eco_check.txt) || exit 1; echo "eco2: $$verdict"; \
+	case "$(ECO2)" in auto|always) ;; *) echo "eco2: ECO2 is auto or always, not $(ECO2)"; exit 1 ;; esac; \
+	if [ "$(ECO2)" = always ] && [ "$$verdict" = clean ]; then verdict="repair: ECO2=always"; echo "eco2: $$verdict"; fi; \
 	case "$$verdict" in \
 	  clean) cp $(FLOW_DIR)/5_3_eco.odb $@ ;; \
-	  repair*) INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb REPORTS_DIR=$(flow_reports)/eco2 \
-	      STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl && \
+	  repair*) INPUT_ODB=$(FLOW_DIR)/5_3_eco.odb ODB=$(FLOW_DIR)/5_4_eco_guides.odb SPEF=$(FLOW_DIR)/5_4_eco_placed.spef \
+	      REPORTS_DIR=$(flow_reports)/eco2 STAGE_CORNERS=slow $(openroad_tcl) -log $(flow_logs)/5_4_eco_guides.log flow/eco_guides.tcl && \
+	    INPUT_ODB=$(FLOW_DIR)/5_4_eco_guides.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb SPEF=$(FLOW_DIR)/5_4_eco_placed.spef \
+	      REPORTS_DIR=$(flow_reports)/eco2 STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl && \
 	    INPUT_ODB=$(FLOW_DIR)/5_4_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports)/eco2 \
 	      $(openroad_tcl) -log $(flow_logs)/5_4_eco_route.log flow/eco_route.tcl ;; \
 	  *) echo "eco2: no verdict in $(flow_reports)/eco2/eco_check.txt"; exit 1 ;; \
@@ -287,6 +297,13 @@ signoff: flow
 	$(MAKE) own-checks CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SCAN_DESIGN=$(FLOW_DIR)/6_final.odb \
 	  CHECK_PLACED_ODB=$(FLOW_DIR)/4_place.odb CHECK_CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
 	exit $$status
+
+# The release bars on the build that make signoff left, in a run of their
+# own: beside make signoff's sign-off run, run 17's release run read the RTL
+# another way and reported registers that it could not pair as different,
+# where alone it passed (runs/19).
+release-check:
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out build/signoff/release
 
 # CI: the flow through global placement with its own checks
 ci-flow: place
