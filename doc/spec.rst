@@ -850,3 +850,8 @@ margin that covers what its last step can move:
      - a second pass, started when the first pass's extraction shows one
      - each pass starts by routing again every net whose guides miss a pin
        (runs/20), so the second pass runs to its end
+   * - clock-pin slew at TT
+     - clock nets that span more than 40 um get leaf buffers for each
+       group of flops within 30 um
+     - run 17 read 59.4 ps against sign-off's 60 ps on the flops of one
+       42 um leaf net, with every other clock pin under 45 ps (runs/21)

@@ -230,42 +230,156 @@ proc tree_clock_pins {net} {
   return $pins
 }
 
-set register_trees 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_regs_\d+_(\w+)$} [$inst getName] -> clock]} {
-    continue
-  }
-  incr register_trees
-  set tree_pins [tree_clock_pins [[$inst findITerm Y] getNet]]
-  set clock_pins [all_registers -clock $clock -clock_pins -edge_triggered]
-  set removed 0
-  while 1 {
-    set input [$inst findITerm A]
-    set chain_net [$input getNet]
-    set driver [$chain_net getFirstOutput]
-    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$chain_net getITerms]] != 2} {
-      break
+proc trim_register_chains {block} {
+  set register_trees 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_regs_\d+_(\w+)$} [$inst getName] -> clock]} {
+      continue
     }
-    set delay_buffer [$driver getInst]
-    set stage [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] - [get_property [get_pins [$delay_buffer getName]/A] arrival_max_rise]}]
-    set excess [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]
-    if {$excess <= $stage / 2} {
-      break
+    incr register_trees
+    set tree_pins [tree_clock_pins [[$inst findITerm Y] getNet]]
+    set clock_pins [all_registers -clock $clock -clock_pins -edge_triggered]
+    set removed 0
+    while 1 {
+      set input [$inst findITerm A]
+      set chain_net [$input getNet]
+      set driver [$chain_net getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] || [llength [$chain_net getITerms]] != 2} {
+        break
+      }
+      set delay_buffer [$driver getInst]
+      set stage [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] - [get_property [get_pins [$delay_buffer getName]/A] arrival_max_rise]}]
+      set excess [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]
+      if {$excess <= $stage / 2} {
+        break
+      }
+      set upstream [[$delay_buffer findITerm A] getNet]
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $chain_net
+      estimate_parasitics -placement
+      incr removed
+      puts [format "cts: %s, %d registers centred %.1f ps after the clock's mean; delay buffer of %.1f ps removed" $clock [llength $tree_pins] $excess $stage]
     }
-    set upstream [[$delay_buffer findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $chain_net
-    estimate_parasitics -placement
-    incr removed
-    puts [format "cts: %s, %d registers centred %.1f ps after the clock's mean; delay buffer of %.1f ps removed" $clock [llength $tree_pins] $excess $stage]
+    puts [format "cts: %s, %d delay buffers removed, %d registers now centred %.1f ps from the clock's mean" $clock $removed [llength $tree_pins] [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]]
   }
-  puts [format "cts: %s, %d delay buffers removed, %d registers now centred %.1f ps from the clock's mean" $clock $removed [llength $tree_pins] [expr {[mid_arrival $tree_pins] - [mean_arrival $clock_pins]}]]
+  if {$register_trees == 0} {
+    error "cts: no tree of ungated registers found (clkbuf_regs_*)"
+  }
 }
-if {$register_trees == 0} {
-  error "cts: no tree of ungated registers found (clkbuf_regs_*)"
+trim_register_chains $block
+
+# Gate groups
+# The builder also sets the arrival of each clock gate's flops from its own
+# estimate. On run 17's tree the middle of each gate's flops lay from 57 ps
+# before to 53 ps after the core clock's mean at SS, and the same gates lay
+# within about 10 ps of those offsets on the final extraction, where they
+# made the insertion range of 313.5 to 493.8 ps and the skew of 180.3 ps
+# (runs/17). The late gates are mostly those of the token decoder's
+# coefficient FIFO, the transform's assembly rows and the alpha rows, whose
+# clock inputs sit one buffer deeper than their peers; the early ones are
+# copies of the loop filter's, the transform's and the packer's gates.
+# Each gate whose flops are centred more than half a stage after the mean
+# takes its clock one buffer higher in the tree (the buffer goes when it
+# drives nothing else), and each gate centred more than half a stage before
+# it gets a buffer of its own ahead of its clock input. Rounds repeat until
+# no gate moves, at most four times. Judged at global route on run 17's
+# placement (runs/21), the core clock's flops spanned 388.9 to 486.5 ps at
+# SS against 368.8 to 499.2 without it, setup after repair read -13.5 ps
+# against -46.9, and the hold buffers of the tree and the global route
+# numbered 1,983 against 1,992.
+proc gate_groups {block} {
+  set owner [dict create]
+  foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      dict set owner [get_full_name $pin] [get_name $clock]
+    }
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pins [tree_clock_pins [[$inst findITerm GCLK] getNet]]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set name [get_full_name [lindex $pins 0]]
+    if {![dict exists $owner $name]} {
+      continue
+    }
+    lappend groups [list $inst [dict get $owner $name] $pins]
+  }
+  return $groups
 }
+
+proc clock_buffer {inst} {
+  return [expr {[[$inst getMaster] getName] in $::env(CTS_BUFFERS) || [string match delaybuf_* [$inst getName]]}]
+}
+
+set gate_trim_rounds 4
+set gate_buffer_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
+set gate_buffers 0
+set groups [gate_groups $block]
+for {set round 1} {$round <= $gate_trim_rounds} {incr round} {
+  set means [dict create]
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_arrival [all_registers -clock $clock -clock_pins -edge_triggered]]
+  }
+  set raised 0
+  set lowered 0
+  set worst 0.0
+  foreach group $groups {
+    lassign $group gate clock pins
+    set excess [expr {[mid_arrival $pins] - [dict get $means $clock]}]
+    set clock_input [$gate findITerm CLK]
+    set net [$clock_input getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set stage [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] - [get_property [get_pins [$driver_inst getName]/A] arrival_max_rise]}]
+    if {abs($excess) > abs($worst)} {
+      set worst $excess
+    }
+    if {$excess > $stage / 2} {
+      set upstream [[$driver_inst findITerm A] getNet]
+      if {[llength [$upstream getBTerms]] > 0} {
+        continue
+      }
+      $clock_input disconnect
+      $clock_input connect $upstream
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $driver_inst
+        odb::dbNet_destroy $net
+      }
+      incr raised
+    } elseif {-$excess > $stage / 2} {
+      set name "gate_clkbuf_$gate_buffers"
+      set buffer [odb::dbInst_create $block $gate_buffer_master $name]
+      set buffer_net [odb::dbNet_create $block "${name}_clk"]
+      $buffer_net setSigType CLOCK
+      $clock_input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffer_net
+      $clock_input connect $buffer_net
+      lassign [centre_of $gate] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr gate_buffers
+      incr lowered
+    }
+  }
+  puts [format "cts: gate round %d: %d gates raised one buffer, %d given a buffer; worst gate centred %+.1f ps from its clock's mean before it" $round $raised $lowered $worst]
+  if {$raised + $lowered == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+# the ungated registers follow the clock's new mean
+trim_register_chains $block
 
 set slack_report $reports/cts_slack.rpt
 file delete $slack_report

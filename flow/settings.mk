@@ -75,6 +75,10 @@ CLONE_GATE_SPAN_UM = 110
 # of their own, where such nets reached 126 ps. At 80 um that rule left the
 # twelve misses of run 11 (71.0 ps) on alpha unfilter nets of BUFx12 that
 # spanned 55 to 70 um; 14 nets with 140 flops span over 50 um there (runs/12).
+# At 50 um, run 17 read 59.4 ps at TT against 60 at sign-off, on the 14 flops
+# of one BUFx12 leaf net of the loop filter's lane-0 gate that spans 42 um;
+# no other clock pin read over 45 ps. At 40 um that net gets leaf buffers of
+# its own too (runs/21).
 # The targets are the ones set for the tree at SS: insertion under 450 ps
 # and skew under 100 ps.
 CLOCK_LAYER_MIN = M4
@@ -83,7 +87,7 @@ CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 CTS_MACRO_BUFFER = BUFx4_ASAP7_75t_L
 CTS_LEAF_BUFFER = BUFx4_ASAP7_75t_L
-CLOCK_NET_SPAN_UM = 50
+CLOCK_NET_SPAN_UM = 40
 CLOCK_GROUP_SPAN_UM = 30
 CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER_UM = 50
