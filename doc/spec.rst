@@ -851,7 +851,8 @@ margin that covers what its last step can move:
      - each pass starts by routing again every net whose guides miss a pin
        (runs/20), so the second pass runs to its end
    * - clock-pin slew at TT
-     - clock nets that span more than 40 um get leaf buffers for each
-       group of flops within 30 um
-     - run 17 read 59.4 ps against sign-off's 60 ps on the flops of one
-       42 um leaf net, with every other clock pin under 45 ps (runs/21)
+     - the ECO moves any leaf clock buffer whose flops read more than 54 ps
+       at SS (about 51 ps at TT) to the centre of its loads
+     - run 17 read 59.4 ps against sign-off's 60 ps (62.8 ps at SS) on the
+       flops of one leaf net that spans 41.4 um, with its buffer at one end;
+       every other flop's clock pin read under 54 ps at SS (runs/21)

@@ -68,6 +68,56 @@ foreach corner $::flow_corners {
 }
 report_corner_slack $slack_report "extraction read over the global-route estimate (equal to the line above)"
 
+# Clock-pin slew
+# Sign-off bounds the flops' clock-pin slew at 60 ps at TT. Run 17 read 59.4
+# ps there (62.8 ps at SS) on the 14 flops of one BUFx12 leaf net of the loop
+# filter's lane-0 gate, which spans 41.4 um by its pins: its buffer sits at
+# the net's east end, 25 um from the farthest flop, and every other flop's
+# clock pin read under 54 ps at SS. The clock tree stage's rule for long
+# nets did not reach it at 40 um, since the net spans less than that between
+# cell centres (runs/21). A leaf buffer whose flops read more than 54 ps at
+# SS on the extraction moves to the centre of its loads here; legalisation
+# places it, and its two nets are routed again with the ECO's other changes.
+set clock_slew_aim_ps 54
+set moved_clock_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::env(CTS_BUFFERS)} {
+    continue
+  }
+  set worst 0.0
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set box [$inst getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      set worst [expr {max($worst, [get_property [get_pins [$inst getName]/CLK] slew_max_rise])}]
+    }
+  }
+  if {$loads == 0 || $worst <= $clock_slew_aim_ps} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set box [$buffer getBBox]
+  $buffer setLocation [expr {$sum_x / $loads - [$box getDX] / 2}] [expr {$sum_y / $loads - [$box getDY] / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend moved_clock_buffers [format "%s (%.1f ps)" [$buffer getName] $worst]
+}
+set handle [open $slack_report a]
+puts $handle "clock buffers moved to the centre of their loads: [llength $moved_clock_buffers] [join $moved_clock_buffers {, }]"
+close $handle
+
 # Repair: slew and capacitance first, then setup at the slow corner, then
 # hold with a margin, which the typical and fast corners both see. The
 # slew margin covers detailed routes longer than their global ones on the nets that
