@@ -306,3 +306,16 @@ The check therefore gives every flip-flop model a clock-to-output delay of
 1 ps. Hold in shift mode is sign-off's timing check, not this one. With the
 delay the check passes run 14's netlist and fails it with the scan enable of
 one flop of chain 7 tied low (157 of 157 bits wrong on that chain).
+
+Flow checks
+-----------
+
+Two checks of the flow's own stop a stage rather than report: the ECO's
+second pass runs when ``flow/eco_check.tcl`` finds a violation on the first
+pass's extraction (it wrote "repair" on run 17's routed database before the
+ECO, and "clean" after it), and each ECO pass stops when
+``flow/guides.tcl`` still finds a pin outside its net's guides after routing
+such nets again. That count found 116 pins on 115 nets on run 17's
+first-pass database, its bad input, and 0 on the second pass's routed
+database (``runs/20-eco-guides.rst``); the stop itself has not been reached
+on any database.
