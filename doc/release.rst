@@ -29,6 +29,20 @@ release 1.0 does not give SIGNOFF PASS on every machine: on that one it
 gives no verdict. Release 1.0 stays declared on 2271c4e with run 17's
 figures, with this note.
 
+Release 1.1: not declared
+-------------------------
+
+Release 1.1 is to be declared on the commit whose clean ``make signoff``
+gives its figures, with ``make release-check`` run on its own after it. Its
+changes are in: every ECO pass first routes again the nets whose guides miss
+a pin and runs pin access before its incremental route ends, with a setup
+margin of 30 ps (``runs/20-eco-guides.rst``; the second pass now runs to its
+end on run 17's first-pass database), the release verdict's cause is found
+(``runs/19-release-alone.rst``), and the clock tree's fourth attempt and a
+40 um clock-net span are in (``runs/21-gate-group-trim.rst``). Run 22, a
+``make signoff`` of 1d8272e from a clean checkout, had not finished when
+this note was written (``runs/22-release-1.1-run.rst``).
+
 What is delivered
 -----------------
 
@@ -146,16 +160,19 @@ What stays open
      - Cause
    * - clock tree insertion and skew (own check)
      - 313.5 to 493.8 ps and 180.3 ps at SS, 110.6 ps at FF, run 17
-     - the tree builder balances the gated subtrees from its own estimate
-       with delay buffers ahead of each gate; three attempts are listed in
-       ``signoff/pending``
+     - four attempts are listed in ``signoff/pending``; the fourth (gate
+       groups centred on the mean, 1d8272e) narrowed the skew at global
+       route from 176.9 to 143.5 ps (``runs/21-gate-group-trim.rst``); the
+       check's early and late arrivals under the SDC's derates take about
+       45 ps of the 100 ps aim
    * - rate at LANES = 8
      - 108 cycles per MB on the workload, 120 on 119 mode bins, against 64
      - an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha
        stream at 500 MHz, and the tile store's single port serves about 84
        accesses per MB
-   * - the second ECO pass's incremental global route
-     - stopped on run 17's first-pass database (RSZ-0074)
-     - one net's guides reach two of its three pins; the pass is not needed
-       when the first leaves no violation, as in run 17
+   * - clock-pin slew at TT
+     - 59.4 ps against 60, run 17
+     - one leaf net of the loop filter's lane-0 gate with its buffer at one
+       end; the 40 um span rule of 1d8272e misses it, and the ECO moves such
+       a buffer to its loads' centre since 1240b60; figure from run 22
 

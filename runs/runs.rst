@@ -263,3 +263,39 @@ the stage was not reached.
      - -
      - -
      - -
+   * - 20-eco-guides
+     - run 17's first-pass database, ec9bec8's ECO, 15-core Intel Xeon
+     - ``make eco2 ECO2=always``: second pass to its end, 0 route violations
+     - +0.025 (second pass, extracted; +0.030 on its estimate)
+     - 0
+     - +0.009 (FF)
+     - -
+     - 0
+     - -
+     - 38 in the pass
+     - -
+     - -
+   * - 21-gate-group-trim
+     - run 17's placement; trials c1 (1d8272e's tree without the 40 um span) and c2
+     - clock tree and global route (c1); c2 stopped in global route
+     - -0.0135 (c1, global route)
+     - -0.125
+     - +0.005 (FF)
+     - 0
+     - -
+     - -
+     - 1,756 after the tree, 227 at global route (c1)
+     - 388.9 to 486.5 (c1, global route estimate)
+     - 97.6 (c1)
+   * - 22-release-1.1-run
+     - 1d8272e from a clean checkout, 15-core Intel Xeon
+     - ``make signoff``, not finished (see the record)
+     - -0.0106 (global route)
+     - -0.167
+     - +0.004 (FF)
+     - 0
+     - -
+     - -
+     - 1,819 after the tree, 1 at global route
+     - 394.8 to 504.7 (global route estimate)
+     - 109.9

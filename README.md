@@ -14,7 +14,7 @@ withdrew the 256x256 shape (`doc/rebanking.rst`).
 figures come from run 17, a `make signoff` of that commit from a clean
 checkout (`runs/17-release-make-signoff.rst`).
 
-**Status: SIGNOFF PASS from `make signoff` and from `--release` run on its own; the own clock tree check is open.** Run 17's
+**Status of 1.0: SIGNOFF PASS from `make signoff` and from `--release` run on its own; the own clock tree check is open.** Run 17's
 `make signoff` gave **SIGNOFF PASS** at `harissa_idec`: 28 checks pass, and
 6 have nothing to judge (frozen, antenna, rebuilt, levels, faults, record).
 Setup (+9.4 ps at SS), hold (+6.8 ps at FF), port skew (54.5 ps against
@@ -48,6 +48,17 @@ Its first ECO pass read -6.5 ps of setup at SS after its route, where run
 17 read +9.4 ps: the figures differ from machine to machine from the clock
 tree on. So a clean `make signoff` of release 1.0 does not give SIGNOFF PASS
 on every machine. Release 1.0 stays declared as it was, with this note.
+
+**Release 1.1 is not yet declared.** Its changes are committed: each ECO
+pass routes again the nets whose guides miss a pin and runs pin access before
+its own route ends, so the second pass now runs to its end on the database
+where it stopped (`runs/20-eco-guides.rst`); the ECO repairs setup to a
+30 ps margin and moves a leaf clock buffer whose flops' clock-pin slew is
+high; the clock tree centres each gate's flops on the clock's mean
+(`runs/21-gate-group-trim.rst`); the closure margins are in `doc/spec.rst`.
+Its `make signoff` from a clean checkout, run 22, had reached the first ECO pass's route
+when this README was written, so none of the figures below is from it yet
+(`runs/22-release-1.1-run.rst`).
 
 ## Targets and measured results
 
@@ -106,22 +117,38 @@ with its reason:
 
 ## What is open
 
+- Release 1.1 is not declared. Its run, run 22 (`make signoff
+  SIGNOFF_JOBS=10 HANDOFF_RUN=22 FLOW_THREADS=8` of 1d8272e from a clean
+  checkout with an empty build folder, on a 15-core Intel Xeon), holds the
+  ECO and clock tree changes below; it had reached the first ECO pass's route when this
+  record was written, so it has no verdict yet (`runs/22-release-1.1-run.rst`).
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
-  check): 313.5 to 493.8 ps and 180.3 ps at SS in run 17, the best of the
-  runs. Three attempts went in (one gate level with the root clock under
-  every gate, copies of gates by sink count and by sink span, scan chains
-  by gate, and the ungated tree's delay chain trimmed to the mean). What is
-  left is the balance between gated subtrees, which the tree builder sets
-  from its own estimate with delay buffers ahead of each gate. The latest
-  flops in run 17 sit three delay buffers behind their gate copy and 40 um
-  from it.
+  check): 313.5 to 493.8 ps and 180.3 ps at SS in run 17, the best final
+  figure. The fourth and last attempt (1d8272e) centres each clock gate's
+  flops on the clock's mean; at global route on run 17's placement it
+  narrowed the check's skew from 176.9 to 143.5 ps (`runs/21-gate-group-trim.rst`).
+  The check reads the earliest sink's early arrival against the latest
+  sink's late arrival under the SDC's 0.95/1.05 derates, which alone take
+  about 45 ps of the 100 ps aim. Its final figure comes from run 22.
 - LANES = 8 misses its rate. The alpha stream alone needs 102.4 core cycles
   per MB, so 64 is out of reach of the interface, and the bench's
   `mode_bins` test fails at 120 cycles.
-- The second ECO pass stopped in its incremental global route on run 17's
-  first-pass database (RSZ-0074, a net whose guides reach two of its three
-  pins). It now runs only when the first pass leaves a violation, which run
-  17's did not, so a run that needs it may stop the same way.
+- Clock-pin slew at TT (59.4 ps against 60 in run 17, on one leaf net).
+  The tree stage's span rule at 40 um (1d8272e) did not reach that net (run
+  22's global route still reads 56.7 ps there); the ECO now moves a leaf
+  clock buffer whose flops read over 54 ps at SS to the centre of its loads
+  (1240b60). Its figure comes from run 22 once resumed with that ECO.
+
+Closed in run 20: the second ECO pass. It stopped in runs 17 and 18
+(RSZ-0074) because the first pass kept a net's guides after it resized and
+moved one of its cells. Each pass now starts by routing again every net whose
+guides miss a pin, and runs pin access before its own incremental route
+ends. On run 17's first-pass database, where it had stopped, the second pass
+ran to its end: +30.2 ps of setup at SS on its estimate, +25.1 ps after its
+route, hold +9.3 ps at FF, and 0 pins outside their guides after it (116
+after run 17's first pass). The ECO's setup margin is now 30 ps, since its
+route draws every net anew (`runs/20-eco-guides.rst`, and the closure
+margins in `doc/spec.rst`).
 
 Closed in run 19: the `--release` verdict. Alone on run 17's build it gives
 SIGNOFF PASS with the same proofs as the ordinary run; its failures in run
@@ -151,7 +178,7 @@ and Debian's `webp` package (cwebp and dwebp) for the test images.
 | `make unit` | the unit benches under `tb/unit`, with the clock-gate checks |
 | `make bench-lanes LANES=N` | every bench test at another lane count, with the rates (`bench-lanes4`, `bench-lanes8`) |
 | `make place` | the flow through placement |
-| `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation), GDS |
+| `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation; `ECO2=always` forces it), GDS |
 | `make handoff HANDOFF_RUN=NN` | the hand-off views from the final database (`doc/integration.rst`) |
 | `make signoff` | the whole flow, then `signoff run` on every check and `make own-checks` (four to six hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass) |
 | `make release-check` | `signoff run --release` on the build that `make signoff` left, into `build/signoff/release`; run it on its own, not beside another sign-off run |
