@@ -41,9 +41,9 @@ What it reached
    * - first ECO pass: guides
      - 01:15
      - 0 pins outside their nets' guides (run 17: 1)
-   * - first ECO pass: repairs
-     - 01:29
-     - see below
+   * - first ECO pass: repairs, pin access, incremental global route
+     - 01:40
+     - see below; its route started at 01:40
    * - first ECO pass: its route, and all after it
      - not finished
      - 
@@ -63,6 +63,7 @@ which do not yet move a leaf clock buffer for slew) wrote::
     fast     setup WNS    504.9 TNS        0.0  hold WNS     10.0 TNS        0.0
   ECO: 624 cells added, resized or moved, 16 removed
   ECO: 1401 nets routed again
+  guides at the end: 0 pins missed by their nets' guides, 0 nets routed again globally, 0 pins missed after
 
 Before the ECO, run 17 read -42.7 ps of setup (TNS -1,373.7) and -6.9 ps of
 hold at FF; run 22 reads -38.0 ps (TNS -541.5) and +3.4 ps. The pass's
