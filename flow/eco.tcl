@@ -152,8 +152,11 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 report_corner_slack $slack_report "after the repairs, changed nets estimated from placement"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 
-# Only new and resized cells move in legalisation: every other cell is
-# locked in place for it. Cells that are not placed (the taps and fixed
+# Only new, resized and moved cells move in legalisation: every other cell
+# is locked in place for it. A moved cell is the clock buffer of the step
+# above, set at the centre of its loads off the site grid; locked by its
+# master alone, it stayed there and check_placement stopped run 22's first
+# pass (DPL-0006, DPL-0033). Cells that are not placed (the taps and fixed
 # cells) are neither locked nor counted.
 set locked {}
 foreach inst [$block getInsts] {
@@ -161,7 +164,8 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
