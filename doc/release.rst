@@ -32,16 +32,39 @@ figures, with this note.
 Release 1.1: not declared
 -------------------------
 
-Release 1.1 is to be declared on the commit whose clean ``make signoff``
-gives its figures, with ``make release-check`` run on its own after it. Its
-changes are in: every ECO pass first routes again the nets whose guides miss
-a pin and runs pin access before its incremental route ends, with a setup
-margin of 30 ps (``runs/20-eco-guides.rst``; the second pass now runs to its
-end on run 17's first-pass database), the release verdict's cause is found
-(``runs/19-release-alone.rst``), and the clock tree's fourth attempt and a
-40 um clock-net span are in (``runs/21-gate-group-trim.rst``). Run 22, a
-``make signoff`` of 1d8272e from a clean checkout, had not finished when
-this note was written (``runs/22-release-1.1-run.rst``).
+Release 1.1's candidate is commit 37317f8. Run 22, ``make signoff
+SIGNOFF_JOBS=10 HANDOFF_RUN=22 FLOW_THREADS=8`` from a clean checkout with
+an empty build folder on a 15-core Intel Xeon at 2.00 GHz, ran to its end
+(``runs/22-release-1.1-run.rst``). Its stages through detailed route ran
+at 1d8272e, whose flow inputs before the ECO are 37317f8's, and the rest at
+37317f8. Both ECO passes ran, and the second ran to its end.
+
+- ``make signoff``'s sign-off: **SIGNOFF PASS** at ``harissa_idec`` (27
+  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
+  record). The lock check had nothing to compare, since the run's checkout
+  lay where the locked limits are not found; run alone on this
+  repository's checkout with the same ``signoff/`` folder, it passed.
+  Setup +24.3 ps at SS, hold +7.85 ps at FF, clock-pin slew 48.9 ps at TT
+  against 60, port skew 45.8 ps against 62.5, RTL against the netlist
+  16,130 of 16,201 registers proved and 0 differences in 64 random runs.
+- Own checks: five pass; the clock tree check fails on its aims (320.6 to
+  482.6 ps of insertion and 162.0 ps of skew at SS, against 450 and 100).
+- ``signoff run --release`` (``make release-check``, in a run of its own):
+  **not run** on run 22's build. The run's sign-off and own checks ended at
+  07:05 UTC and the release bars take about an hour alone; the work
+  session ended before that could finish. 1.1 is declared on 37317f8 once
+  that run gives its verdict.
+
+What changed since 1.0: every ECO pass first routes again the nets whose
+guides miss a pin and runs pin access before its incremental route ends,
+with a setup margin of 30 ps (``runs/20-eco-guides.rst``); the ECO moves a
+leaf clock buffer whose flops read over 54 ps of clock-pin slew at SS to
+the centre of its loads (1240b60) and legalises a cell that it moved
+(37317f8); the clock tree centres each gate's flops on the clock's mean, and
+clock nets over 40 um get leaf buffers (1d8272e,
+``runs/21-gate-group-trim.rst``); the release verdict's cause is found
+(``runs/19-release-alone.rst``). The RTL, the bench and the constraints are
+1.0's.
 
 What is delivered
 -----------------
@@ -159,20 +182,26 @@ What stays open
      - Best figure
      - Cause
    * - clock tree insertion and skew (own check)
-     - 313.5 to 493.8 ps and 180.3 ps at SS, 110.6 ps at FF, run 17
+     - 320.6 to 482.6 ps and 162.0 ps at SS, 106.9 ps at FF, run 22 (run
+       17: 313.5 to 493.8 ps, 180.3 ps, 110.6 ps)
      - four attempts are listed in ``signoff/pending``; the fourth (gate
-       groups centred on the mean, 1d8272e) narrowed the skew at global
-       route from 176.9 to 143.5 ps (``runs/21-gate-group-trim.rst``); the
-       check's early and late arrivals under the SDC's derates take about
-       45 ps of the 100 ps aim
+       groups centred on the mean, 1d8272e) narrowed the skew at SS from
+       180.3 to 162.0 ps on the final extraction
+       (``runs/21-gate-group-trim.rst``, ``runs/22-release-1.1-run.rst``);
+       the check's early and late arrivals under the SDC's derates take
+       about 45 ps of the 100 ps aim; no further attempt is made
    * - rate at LANES = 8
      - 108 cycles per MB on the workload, 120 on 119 mode bins, against 64
      - an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha
        stream at 500 MHz, and the tile store's single port serves about 84
        accesses per MB
-   * - clock-pin slew at TT
-     - 59.4 ps against 60, run 17
-     - one leaf net of the loop filter's lane-0 gate with its buffer at one
-       end; the 40 um span rule of 1d8272e misses it, and the ECO moves such
-       a buffer to its loads' centre since 1240b60; figure from run 22
-
+   * - the release bars on 1.1's build
+     - not run
+     - run 22 ended too late in its work session; ``make release-check``
+       on its build is the step left
+   * - the ECO's estimate of the nets that it adds at SRAM write pins
+     - 33.3 ps lost from the first pass's estimate to its route in run 22
+     - new hold delay cells 20 um from the tile store SRAM's write-data
+       pins; a session that reads the estimate as the pass does loads them
+       with the pin alone; the second pass closed it
+       (``runs/22-release-1.1-run.rst``)

@@ -840,7 +840,12 @@ margin that covers what its last step can move:
      - the worst path lost 5.8 ps (run 17) and 17.6 ps (run 18) from the
        ECO's estimate to its route's extraction; its route changes the
        extracted capacitance of 14,299 of 32,418 untouched nets by more
-       than 5% (runs/20)
+       than 5% (runs/20). Run 22's first pass lost 33.3 ps, more than the
+       margin, on the tile store SRAM's write-data pins, whose new hold
+       delay cells 20 um from the pins read 9 to 11 fF extracted; a
+       session that reads its estimate as the pass does loads them with
+       the pin alone (runs/22). The second pass, which sees those nets
+       extracted, closed it (+30.5 ps on its estimate, +24.3 ps routed)
    * - hold at TT and FF
      - the ECO repairs to +10 ps on its own estimate
      - hold lost 3.2 ps (run 17) and 5.0 ps (run 18) from the estimate to

@@ -144,8 +144,10 @@ when this was read, and ``flow/settings.mk`` enters every stage's stamp, so
 the setting stays for run 22 and is listed here as a setting that missed its
 aim. The comment beside it in ``flow/settings.mk`` says that at 40 um the
 net gets leaf buffers of its own; that expectation did not hold, and the
-comment is to be corrected once run 22 is finished, since any edit of that
-file runs every stage again. The slew is taken up by the ECO instead (1240b60): a leaf buffer whose
+comment was to be corrected once run 22 finished, since any edit of that
+file runs every stage again. After run 22 it was left as it is, so that the
+settings of the 1.1 candidate (37317f8) stay those of the repository, until
+the next change to the flow's settings; the README lists it as open. The slew is taken up by the ECO instead (1240b60): a leaf buffer whose
 flops read more than 54 ps at SS on the extraction moves to the centre of
 its loads; on run 17's final database that step selects this one buffer
 (62.8 ps at SS) and no other.

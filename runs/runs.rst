@@ -288,14 +288,14 @@ the stage was not reached.
      - 388.9 to 486.5 (c1, global route estimate)
      - 97.6 (c1)
    * - 22-release-1.1-run
-     - 1d8272e from a clean checkout, 15-core Intel Xeon
-     - ``make signoff``, not finished (see the record)
-     - -0.0106 (global route)
-     - -0.167
-     - +0.004 (FF)
+     - 1d8272e from a clean checkout to detailed route, then 37317f8 (same flow inputs before the ECO); 15-core Intel Xeon
+     - ``make signoff`` to its end, both ECO passes: SIGNOFF PASS; own clock tree check fails; ``--release`` not run
+     - +0.0243 (final; -0.0106 at global route)
      - 0
-     - -
-     - -
-     - 1,819 after the tree, 1 at global route
-     - 394.8 to 504.7 (global route estimate)
-     - 109.9
+     - +0.008 (FF)
+     - 0
+     - 0
+     - 13,484 final
+     - 1,819 after the tree, 1 at global route, 34 and 20 in the ECO passes
+     - 320.6 to 482.6 (final)
+     - 162.0 (final)
