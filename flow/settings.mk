@@ -77,8 +77,9 @@ CLONE_GATE_SPAN_UM = 110
 # spanned 55 to 70 um; 14 nets with 140 flops span over 50 um there (runs/12).
 # At 50 um, run 17 read 59.4 ps at TT against 60 at sign-off, on the 14 flops
 # of one BUFx12 leaf net of the loop filter's lane-0 gate that spans 42 um;
-# no other clock pin read over 45 ps. At 40 um that net gets leaf buffers of
-# its own too (runs/21).
+# no other clock pin read over 45 ps. At 40 um that net still gets none: it
+# spans just under 40 um between cell centres (runs/21), and the ECO takes
+# up its slew (48.9 ps at TT in runs/22).
 # The targets are the ones set for the tree at SS: insertion under 450 ps
 # and skew under 100 ps.
 CLOCK_LAYER_MIN = M4
