@@ -29,31 +29,32 @@ release 1.0 does not give SIGNOFF PASS on every machine: on that one it
 gives no verdict. Release 1.0 stays declared on 2271c4e with run 17's
 figures, with this note.
 
-Release 1.1: not declared
--------------------------
+Release 1.1
+-----------
 
-Release 1.1's candidate is commit 37317f8. Run 22, ``make signoff
-SIGNOFF_JOBS=10 HANDOFF_RUN=22 FLOW_THREADS=8`` from a clean checkout with
-an empty build folder on a 15-core Intel Xeon at 2.00 GHz, ran to its end
-(``runs/22-release-1.1-run.rst``). Its stages through detailed route ran
-at 1d8272e, whose flow inputs before the ECO are 37317f8's, and the rest at
-37317f8. Both ECO passes ran, and the second ran to its end.
+Release 1.1 is commit 782b251 at LANES = 2. Its figures come from run 23
+(``runs/23-release-1.1.rst``): ``make signoff SIGNOFF_JOBS=12
+HANDOFF_RUN=23 FLOW_THREADS=14`` from a clean checkout of 782b251 with an
+empty build folder, on a 15-core AMD EPYC machine with 47 GB, from
+synthesis to the own checks in one command (2 h 21 min); both ECO passes
+ran, and the second ran to its end.
 
-- ``make signoff``'s sign-off: **SIGNOFF PASS** at ``harissa_idec`` (27
-  passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults,
-  record). The lock check had nothing to compare, since the run's checkout
-  lay where the locked limits are not found; run alone on this
-  repository's checkout with the same ``signoff/`` folder, it passed.
-  Setup +24.3 ps at SS, hold +7.85 ps at FF, clock-pin slew 48.9 ps at TT
-  against 60, port skew 45.8 ps against 62.5, RTL against the netlist
-  16,130 of 16,201 registers proved and 0 differences in 64 random runs.
-- Own checks: five pass; the clock tree check fails on its aims (320.6 to
-  482.6 ps of insertion and 162.0 ps of skew at SS, against 450 and 100).
-- ``signoff run --release`` (``make release-check``, in a run of its own):
-  **not run** on run 22's build. The run's sign-off and own checks ended at
-  07:05 UTC and the release bars take about an hour alone; the work
-  session ended before that could finish. 1.1 is declared on 37317f8 once
-  that run gives its verdict.
+- ``make signoff``'s sign-off: **SIGNOFF PASS** at ``harissa_idec`` (28
+  passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+  record). Setup +8.9 ps at SS, hold +3.4 ps at FF, clock-pin slew 36.6 ps
+  at TT against 60, port skew 59.7 ps against 62.5, RTL against the
+  netlist 16,130 of 16,201 registers proved.
+- ``signoff run --release`` (``make release-check``, alone on the same
+  build): **SIGNOFF PASS** (29 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults).
+- Own checks: five pass; the clock tree check fails on its aims (332.2 to
+  480.5 ps of insertion and 148.3 ps of skew at SS, against 450 and 100).
+
+Run 22 (37317f8, whose flow inputs differ from 782b251 only in a comment of
+``flow/settings.mk``) gave SIGNOFF PASS from ``make signoff`` on a 15-core
+Intel Xeon with 8 flow threads, with +24.3 ps of setup and +7.85 ps of hold
+(``runs/22-release-1.1-run.rst``); the release bars were not run on its
+build.
 
 What changed since 1.0: every ECO pass first routes again the nets whose
 guides miss a pin and runs pin access before its incremental route ends,
@@ -182,8 +183,9 @@ What stays open
      - Best figure
      - Cause
    * - clock tree insertion and skew (own check)
-     - 320.6 to 482.6 ps and 162.0 ps at SS, 106.9 ps at FF, run 22 (run
-       17: 313.5 to 493.8 ps, 180.3 ps, 110.6 ps)
+     - 332.2 to 480.5 ps and 148.3 ps at SS, 103.3 ps at FF, run 23 (run
+       22: 320.6 to 482.6 ps, 162.0 ps; run 17: 313.5 to 493.8 ps, 180.3
+       ps)
      - four attempts are listed in ``signoff/pending``; the fourth (gate
        groups centred on the mean, 1d8272e) narrowed the skew at SS from
        180.3 to 162.0 ps on the final extraction
@@ -195,10 +197,14 @@ What stays open
      - an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha
        stream at 500 MHz, and the tile store's single port serves about 84
        accesses per MB
-   * - the release bars on 1.1's build
-     - not run
-     - run 22 ended too late in its work session; ``make release-check``
-       on its build is the step left
+   * - end margins
+     - +8.9 ps of setup at SS, +3.4 ps of hold at FF, 59.7 ps of port skew
+       against 62.5, run 23
+     - all pass sign-off but lie within the spread between machines; the
+       second ECO pass lost 21.6 ps of setup and 6.6 ps of hold from its
+       estimate to its route with 163 nets changed, since its route draws
+       every net anew; keeping the untouched nets' wires is not tried
+       (``runs/23-release-1.1.rst``)
    * - the ECO's estimate of the nets that it adds at SRAM write pins
      - 33.3 ps lost from the first pass's estimate to its route in run 22
      - new hold delay cells 20 um from the tile store SRAM's write-data

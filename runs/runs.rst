@@ -299,3 +299,15 @@ the stage was not reached.
      - 1,819 after the tree, 1 at global route, 34 and 20 in the ECO passes
      - 320.6 to 482.6 (final)
      - 162.0 (final)
+   * - 23-release-1.1
+     - 782b251 from a clean checkout, one command; 15-core AMD EPYC, 14 flow threads
+     - ``make signoff`` to its end, both ECO passes: SIGNOFF PASS; ``make release-check`` alone: SIGNOFF PASS; own clock tree check fails
+     - +0.0089 (final; -0.0161 at global route)
+     - 0
+     - +0.003 (FF)
+     - 0
+     - 0
+     - 13,506 final
+     - 1,789 after the tree, 394 at global route, 102 and 16 in the ECO passes
+     - 332.2 to 480.5 (final)
+     - 148.3 (final)

@@ -8,35 +8,31 @@ block, `harissa_idec`, on ASAP7 at 800 MHz with ten SRAM macros; the line
 buffers were rebanked onto pairs of 256x128 macros after the memory release
 withdrew the 256x256 shape (`doc/rebanking.rst`).
 
-![Routed layout of run 22 (flow inputs of 37317f8): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
+![Routed layout of run 23 (782b251): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
 
 **Release 1.0** is commit 2271c4e at LANES = 2 (`doc/release.rst`). Its
 figures come from run 17, a `make signoff` of that commit from a clean
 checkout (`runs/17-release-make-signoff.rst`).
 
-**Release 1.1 is not declared.** Its candidate is commit 37317f8. Run 22,
-`make signoff SIGNOFF_JOBS=10 HANDOFF_RUN=22 FLOW_THREADS=8` from a clean
-checkout with an empty build folder on a 15-core Intel Xeon at 2.00 GHz,
-ran to its end with **SIGNOFF PASS** (`runs/22-release-1.1-run.rst`). Its stages
-through detailed route ran at 1d8272e and the rest at 37317f8, whose flow
-inputs before the ECO are the same. `make release-check` (`signoff run
---release` in a run of its own) has not been run on run 22's build: the run
-ended too late in the work session that ran it. 1.1 is declared once it
-has.
+**Release 1.1** is commit 782b251 at LANES = 2 (`doc/release.rst`). Run 23,
+`make signoff SIGNOFF_JOBS=12 HANDOFF_RUN=23 FLOW_THREADS=14` from a clean
+checkout of that commit with an empty build folder, on a 15-core AMD EPYC
+machine with 47 GB, ran from synthesis to the own checks in one command in
+2 h 21 min and gave **SIGNOFF PASS** (28 passed); `make release-check`
+(`signoff run --release`, alone) on the same build then gave **SIGNOFF
+PASS** (29 passed) (`runs/23-release-1.1.rst`). Run 22 (37317f8, whose flow
+inputs differ from 782b251 only in a comment) had given SIGNOFF PASS from
+`make signoff` on a 15-core Intel Xeon (`runs/22-release-1.1-run.rst`).
 
-**Status of run 22: SIGNOFF PASS from `make signoff`; the own clock tree
-check is open; `--release` not yet run.** Sign-off at `harissa_idec`: 27
-checks pass, and 7 have nothing to judge (lock, frozen, antenna, rebuilt,
-levels, faults, record). The lock check had nothing to compare because the
-run's checkout lay where the locked limits are not found; run alone on this
-repository with the same `signoff/` folder it passes. Setup (+24.3 ps at
-SS), hold (+7.85 ps at FF), port skew (45.8 ps against 62.5), clock-pin slew
-(48.9 ps against 60), DRC, LVS, equivalence and the RTL comparison pass. Of
-the own checks, five pass and the clock tree check fails on its aims
-(320.6 to 482.6 ps of insertion and 162.0 ps of skew at SS, against 450 and
-100), so the block is not signed off on the project's own checks; that item
-and the rate at LANES = 8 are listed in `signoff/pending` with their causes
-(What is open, below).
+**Status of run 23: signed off by `signoff` in both runs; the own clock
+tree check is open.** Setup (+8.9 ps at SS), hold (+3.4 ps at FF), port
+skew (59.7 ps against 62.5), clock-pin slew (36.6 ps against 60), DRC, LVS,
+equivalence and the RTL comparison pass; these end margins are thin on this
+machine (What is open). Of the own checks, five pass and the clock tree
+check fails on its aims (332.2 to 480.5 ps of insertion and 148.3 ps of
+skew at SS, against 450 and 100), so the block is not signed off on the
+project's own checks; that item and the rate at LANES = 8 are listed in
+`signoff/pending` with their causes.
 
 **What changed since 1.0.** Each ECO pass first routes again the nets
 whose guides miss a pin and runs pin access before its own route ends, so
@@ -72,33 +68,33 @@ on every machine. Release 1.0 stays declared as it was, with this note.
 
 ## Targets and measured results
 
-Figures from run 22's `make signoff` (flow inputs of 37317f8) unless a row
-says otherwise.
+Figures from run 23's `make signoff` of 782b251 unless a row says
+otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model; the model matches dwebp byte for byte on 33 images and gives the expected error or warning on 14 error and short-partition frames | sign-off bench, run 22; `make model-check` at 1208029 |
-| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 440 (220 x 2) on the workload; 454 (227 x 2) on 119 mode bins per MB | sign-off bench, run 22; `make bench-lanes LANES=2` at a649676 |
+| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model; the model matches dwebp byte for byte on 33 images and gives the expected error or warning on 14 error and short-partition frames | sign-off bench, run 23; `make model-check` at 1208029 |
+| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 440 (220 x 2) on the workload; 454 (227 x 2) on 119 mode bins per MB | sign-off bench, run 23; `make bench-lanes LANES=2` at a649676 |
 | Throughput at LANES = 4 | at most 512 | 492 (123 x 4) on the workload; 504 (126 x 4) on 119 mode bins per MB; all 12 bench tests pass | `make bench-lanes4` at 67e8c15 (the RTL of 37317f8) |
 | Throughput at LANES = 8 | at most 512 | 864 (108 x 8) on the workload; 120 cycles for 119 mode bins per MB, so `mode_bins` fails; a listed miss, since an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha stream at 500 MHz | `make bench-lanes8` at 67e8c15 |
-| Setup at SS | no violation | +24.3 ps (met; +9.4 ps in run 17); the worst path runs in the loop filter to lane 1's `s1_interior_ok` (`runs/22-worst-paths.txt`) | sign-off slack |
-| Hold at SS, TT and FF | no violation | +24.3 ps at SS, +16.5 ps at TT, +7.85 ps at FF, in both modes (met) | sign-off slack |
+| Setup at SS | no violation | +8.9 ps (met; +24.3 ps in run 22, +9.4 ps in run 17); the worst path ends at the tile store SRAM's `wd_in[50]` through an ECO hold cell (`runs/23-worst-paths.txt`) | sign-off slack |
+| Hold at SS, TT and FF | no violation | +24.8 ps at SS, +15.1 ps at TT, +3.4 ps at FF (met; +7.85 ps at FF in run 22) | sign-off slack; final stage |
 | Slew and capacitance | Liberty's and the SDC's | no violation (13 of 13 items) | sign-off electrical |
-| Clock-pin slew at TT | at most 60 ps | 48.9 ps at worst (met; 59.4 ps in run 17) | sign-off clocks |
-| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 45.8 ps after the mean at SS, 40.7 at TT, 36.8 at FF, against 62.5, 0 of 30 over (met); fabric clock 39.8 ps against 100 | sign-off clocks |
-| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | 320.6 to 482.6 ps, skew 162.0 ps at SS, 106.9 ps at FF (a listed miss; 313.5 to 493.8 and 180.3 in run 17); 1,874 hold buffers inserted (1,819 after the tree, 1 at global route, 34 and 20 in the two ECO passes), under the aim | own check and the stages' logs |
-| Global route overflow, M2 to M7 | none | 0 (857,515 um of wire) | run 22 |
-| Detailed route | no violation | 0 at the route (62 minutes on 8 threads) and 0 after each ECO pass's route (70 and 62 minutes) | run 22; sign-off routing |
+| Clock-pin slew at TT | at most 60 ps | 36.6 ps at worst (met; 48.9 ps in run 22) | sign-off clocks |
+| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 59.7 ps after the mean at SS, 54.7 at TT, 50.5 at FF, against 62.5, 0 of 30 over (met; 45.8 ps at SS in run 22); fabric clock 43.9 ps against 100 | sign-off clocks |
+| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | 332.2 to 480.5 ps, skew 148.3 ps at SS, 103.3 ps at FF (a listed miss; 320.6 to 482.6 and 162.0 in run 22); 2,301 hold buffers inserted (1,789 after the tree, 394 at global route, 102 and 16 in the two ECO passes), under the aim | own check and the stages' logs |
+| Global route overflow, M2 to M7 | none | 0 (863,868 um of wire) | run 23 |
+| Detailed route | no violation | 0 at the route (15.6 minutes on 14 threads) and 0 after each ECO pass's route (15.6 and 15.8 minutes) | run 23; sign-off routing |
 | DRC, LVS | sign-off's | pass (the kit has no LVS deck, so metal and vias are traced to the cells' pins) | sign-off drc and lvs |
 | RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,130 of 16,201 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
 | Equivalence, crossings, structure, gate-level simulation | sign-off's | pass | sign-off |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
-| Power | reported | 51.3 mW on the workload, 35.3 mW of it the SRAMs' specified loads | sign-off power |
-| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 85,626 at synthesis and 87,459 placed (+2.9%, own check met); 91,702 after routing, with buffers | own check; sign-off figures |
+| Power | reported | 51.3 mW on the workload (most of it the SRAMs' specified loads) | sign-off power |
+| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 85,626 at synthesis and 87,459 placed (+2.9%, own check met) | own check; sign-off figures |
 | Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.2% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
 | SLVT share | at most 28% of cells | 8.3% at synthesis | run 17 (the same synthesis inputs) |
-| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +281.4 ps at SS on the line-buffer paths (`make line-buffer-slack`, run 17's final database; not run on run 22's) | own check; run 17 |
+| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +281.4 ps at SS on the line-buffer paths (`make line-buffer-slack`, run 17's final database; not run on runs 22 and 23) | own check; run 17 |
 | Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (975 to 1,065 flops) | own checks |
 | Withdrawn 256x256 shape | no instance | none in 20 inputs: netlists, databases, the run-time platform | own check |
 | Mutants | sign-off's bars | pass: 30 of 30 caught over all modules, 18 of 20 in control logic (90%, bar 70%); the two survivors (93, 100, as in runs 15 and 17) change no port and fail the clock-gate checks of `tb/unit/gating` | sign-off mutants |
@@ -128,14 +124,16 @@ with its reason:
 
 ## What is open
 
-- Release 1.1 is not declared. Run 22 gave SIGNOFF PASS from `make
-  signoff` (above); `make release-check` has not been run on its build,
-  since the run ended too late in its work session for the release bars'
-  hour. That run, on run 22's build, is the step left before 1.1 is
-  declared on 37317f8.
+- End margins. Run 23 closed with +8.9 ps of setup at SS, +3.4 ps of hold
+  at FF and 59.7 ps of port skew against 62.5: all pass sign-off, but they
+  are within the spread seen between machines. Its second ECO pass lost
+  21.6 ps of setup and 6.6 ps of hold from its estimate to its route with
+  only 163 nets changed, since the ECO's route draws every net anew
+  (`runs/23-release-1.1.rst`). Keeping the untouched nets' wires in that
+  route is the next step; not tried.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
-  check): 320.6 to 482.6 ps and 162.0 ps at SS in run 22, the best final
-  figure (run 17: 313.5 to 493.8 ps, 180.3 ps). The fourth and last attempt
+  check): 332.2 to 480.5 ps and 148.3 ps at SS in run 23 (run 22: 320.6 to
+  482.6 ps, 162.0 ps; run 17: 313.5 to 493.8 ps, 180.3 ps). The fourth and last attempt
   (1d8272e) centres each clock gate's flops on the clock's mean
   (`runs/21-gate-group-trim.rst`). The check reads the earliest sink's
   early arrival against the latest sink's late arrival under the SDC's
@@ -149,14 +147,8 @@ with its reason:
   estimate to its route there, more than its 30 ps margin, and the second
   pass closed it; a session that reads the pass's estimate as the pass does
   loads those nets' new delay cells with the SRAM pin alone
-  (`runs/22-release-1.1-run.rst`). Not changed yet.
-- The comment beside `CLOCK_NET_SPAN_UM` in `flow/settings.mk` says that
-  at 40 um the loop filter's lane-0 leaf net gets leaf buffers of its own;
-  it does not, since that net spans just under 40 um between cell centres
-  (`runs/21-gate-group-trim.rst`). The file enters every stage's content
-  stamp, so the comment stays as run 22 read it until the next change to
-  the flow's settings; the net's slew is taken up by the ECO (48.9 ps at TT
-  in run 22).
+  (`runs/22-release-1.1-run.rst`). Run 23's worst setup path ends the same
+  way, at `wd_in[50]` behind a 203 ps hold cell. Not changed yet.
 
 Closed in run 22: clock-pin slew at TT (59.4 ps against 60 in run 17; 48.9
 ps in run 22), by the ECO's move of a leaf clock buffer whose flops read
@@ -164,6 +156,10 @@ over 54 ps at SS to the centre of its loads (1240b60, with 37317f8's
 legalisation of the moved cell), and setup margin (+24.3 ps at SS against
 +9.4 ps in run 17). The second ECO pass ran in a `make signoff` for the
 first time and ran to its end.
+
+Closed in run 23: release 1.1, declared on 782b251 with SIGNOFF PASS from
+both `make signoff` and `make release-check`; the comment beside
+`CLOCK_NET_SPAN_UM` in `flow/settings.mk` now says what runs 21 and 22 read.
 
 Closed in run 20: the second ECO pass. It stopped in runs 17 and 18
 (RSZ-0074) because the first pass kept a net's guides after it resized and
@@ -206,7 +202,7 @@ and Debian's `webp` package (cwebp and dwebp) for the test images.
 | `make place` | the flow through placement |
 | `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation; `ECO2=always` forces it), GDS |
 | `make handoff HANDOFF_RUN=NN` | the hand-off views from the final database (`doc/integration.rst`) |
-| `make signoff` | the whole flow, then `signoff run` on every check and `make own-checks` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks) |
+| `make signoff` | the whole flow, then `signoff run` on every check and `make own-checks` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks; run 23 took 2 h 21 min on a 15-core AMD EPYC at 14 flow threads and `SIGNOFF_JOBS=12`) |
 | `make release-check` | `signoff run --release` on the build that `make signoff` left, into `build/signoff/release`; run it on its own, not beside another sign-off run |
 | `make own-checks` | the project's own sign-off scripts |
 | `make line-buffer-slack` | setup slack at SS of the line-buffer paths on the final database |
