@@ -126,8 +126,8 @@ set eco_slew_margin_pct 15
 repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 # Setup is repaired to a margin, since the ECO's route costs its paths some
 # setup: run 11's ECO, repaired to +0.004 ps on this estimate and routed
-# again, read -10.8 ps on its extraction (runs/12). The route draws every
-# net anew (flow/eco_route.tcl): on run 17, 14,299 of the 32,418 nets over
+# again, read -10.8 ps on its extraction (runs/12). Up to run 23 the route
+# drew every net anew (flow/eco_route.tcl): on run 17, 14,299 of the 32,418 nets over
 # 0.5 fF that the ECO left alone changed their extracted capacitance by more
 # than 5% (from -24.5% to +25.5% between the 1st and 99th percentiles), and
 # the worst path lost 5.8 ps from the pass's estimate to its extraction in

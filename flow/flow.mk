@@ -183,7 +183,7 @@ $(FLOW_DIR)/5_2_route.odb: $(flow_stamps)/route
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(flow_stamps)/eco: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
 	INPUT_ODB=$(FLOW_DIR)/5_2_route.odb ODB=$(FLOW_DIR)/5_3_eco_guides.odb SPEF=$(FLOW_DIR)/5_3_eco_placed.spef \
@@ -191,12 +191,13 @@ $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
 	INPUT_ODB=$(FLOW_DIR)/5_3_eco_guides.odb ODB=$(FLOW_DIR)/5_3_eco_placed.odb SPEF=$(FLOW_DIR)/5_3_eco_placed.spef \
 	  REPORTS_DIR=$(flow_reports) STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_3_eco.log flow/eco.tcl
 	INPUT_ODB=$(FLOW_DIR)/5_3_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
-	  $(openroad_tcl) -log $(flow_logs)/5_3_eco_route.log flow/eco_route.tcl
+	  bash flow/eco_route.sh $(flow_logs)/5_3_eco_route.log $(openroad_tcl)
 
-# The ECO once more on its own route: the route moves every net, and in
-# run 14 the first pass's +10 ps of setup and hold on its estimate read -3.9
-# ps of setup and -8.1 ps of hold at SS on two endpoints after it
-# (runs/14). The second pass repairs what its route left, with the same
+# The ECO once more on its own route: up to run 23 the route moved every
+# net, and in run 14 the first pass's +10 ps of setup and hold on its
+# estimate read -3.9 ps of setup and -8.1 ps of hold at SS on two endpoints
+# after it (runs/14); the new nets' detailed routes still differ from their
+# estimates. The second pass repairs what its route left, with the same
 # script; its reports go to reports/eco2. It runs only when the first pass's
 # extraction shows a violation. In run 17 the first pass left none, and the
 # second stopped in its incremental global route on a net whose guides reach
@@ -209,7 +210,7 @@ ECO2 ?= auto
 eco2: $(FLOW_DIR)/5_4_eco.odb
 
 $(flow_stamps)/eco2: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),$(ECO2))
+	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),$(ECO2))
 
 $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	mkdir -p $(flow_reports)/eco2
@@ -226,7 +227,7 @@ $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	    INPUT_ODB=$(FLOW_DIR)/5_4_eco_guides.odb ODB=$(FLOW_DIR)/5_4_eco_placed.odb SPEF=$(FLOW_DIR)/5_4_eco_placed.spef \
 	      REPORTS_DIR=$(flow_reports)/eco2 STAGE_CORNERS="slow typical fast" $(openroad_tcl) -log $(flow_logs)/5_4_eco.log flow/eco.tcl && \
 	    INPUT_ODB=$(FLOW_DIR)/5_4_eco_placed.odb ODB=$@ REPORTS_DIR=$(flow_reports)/eco2 \
-	      $(openroad_tcl) -log $(flow_logs)/5_4_eco_route.log flow/eco_route.tcl ;; \
+	      bash flow/eco_route.sh $(flow_logs)/5_4_eco_route.log $(openroad_tcl) ;; \
 	  *) echo "eco2: no verdict in $(flow_reports)/eco2/eco_check.txt"; exit 1 ;; \
 	esac
 
