@@ -152,6 +152,39 @@ set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 report_corner_slack $slack_report "after the repairs, changed nets estimated from placement"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_after.rpt
 
+# The load that the pass's estimate gives each net that it added in front
+# of an SRAM pin, for comparison with the routed extraction: run 22's first
+# pass lost 33.3 ps on such nets (runs/22).
+set handle [open $reports/eco_macro_nets.rpt w]
+puts $handle "nets that the pass added, driving an SRAM pin, as the pass estimated them at SS before legalisation"
+close $handle
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set to_macro 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set to_macro 1
+      }
+    }
+    if {$to_macro} {
+      # a diagnostic report: a name that report_net can't take is written
+      # down, and the pass goes on
+      if {[catch {report_net -scene slow -digits 2 [$net getName] >> $reports/eco_macro_nets.rpt} message]} {
+        set handle [open $reports/eco_macro_nets.rpt a]
+        puts $handle "[$net getName]: not reported ($message)"
+        close $handle
+      }
+    }
+  }
+}
+
 # Only new, resized and moved cells move in legalisation: every other cell
 # is locked in place for it. A moved cell is the clock buffer of the step
 # above, set at the centre of its loads off the site grid; locked by its
