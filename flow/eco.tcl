@@ -13,8 +13,8 @@ set block [ord::get_db_block]
 source flow/guides.tcl
 
 # The routed database's extraction, made as sign-off makes it (one rule set
-# read at every corner) by flow/eco_guides.tcl before it routed any net
-# globally again: that routes a net again only after removing its wires.
+# read at every corner) by flow/eco_guides.tcl; the nets that it routes
+# again globally keep their detailed wires, which the extraction reads.
 set spef $::env(SPEF)
 foreach corner $::flow_corners {
   read_spef -corner $corner $spef
@@ -263,11 +263,17 @@ close $handle
 # guides, and the second pass stopped on that net (flow/guides.tcl). Pin
 # access therefore runs before the incremental route ends, and any net whose
 # guides still miss a pin's access point is routed again.
+# The nets that the pass left alone keep their detailed wires through the
+# end of the incremental route (guides::detach_wires), so that its detailed
+# route draws only the nets that the pass changed (flow/eco_route.tcl).
 pin_access
+set held [guides::detach_wires $block]
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
 lassign [guides::reroute_uncovered $block $reports 0] missed rerouted left
+set attached [guides::attach_wires $held]
 set handle [open $slack_report a]
 puts $handle "guides at the end: $missed pins missed by their nets' guides, $rerouted nets routed again globally, $left pins missed after"
+puts $handle "ECO: $attached nets keep their detailed wires"
 close $handle
 
 # The detailed router runs in a session of its own (flow/eco_route.tcl):

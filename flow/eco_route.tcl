@@ -42,8 +42,14 @@ if {$clear eq "all"} {
 } else {
   foreach pin $clear {
     # a pin as the router names it: instance name, a slash, terminal name
+    # (the router writes the instance name without the database's
+    # backslashes before brackets)
     set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$slash < 1 || $inst eq "NULL"} {
       error "eco route: no instance for the pin $pin in ECO_ROUTE_CLEAR"
     }

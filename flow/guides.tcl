@@ -17,6 +17,45 @@
 
 namespace eval guides {}
 
+# The end of an incremental global route removes the detailed wires of
+# every net in the block, not only of the nets that it routes again: on run
+# 24's first-pass database 92,506 nets had wires before
+# 'global_route -end_incremental' and none after it, while starting the
+# incremental route, the estimate and pin access left them all. Run 24's
+# ECO passes therefore routed the whole design again, as up to run 23.
+# Around each end of an incremental route, the nets' wires are detached from
+# them and attached again after it; a net that the route has given a wire of
+# its own in the meantime keeps that one. Returns the pairs of net and wire.
+proc guides::detach_wires {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+      lappend held [list $net $wire]
+    }
+  }
+  return $held
+}
+
+# Attaches the wires that guides::detach_wires held; returns how many.
+proc guides::attach_wires {held} {
+  set attached 0
+  foreach pair $held {
+    lassign $pair net wire
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+      incr attached
+    }
+  }
+  return $attached
+}
+
 # Centre of the gcell that holds a point, as the global router computes it.
 proc guides::gcell_centre {value origin size} {
   return [expr {$origin + (($value - $origin) / $size) * $size + $size / 2}]
@@ -160,7 +199,9 @@ proc guides::reroute_uncovered {block reports load_routes} {
       lassign $pair iterm net
       $iterm connect $net
     }
+    set held [guides::detach_wires $block]
     global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_guides.rpt
+    guides::attach_wires $held
   }
   set left [guides::uncovered_pins $block]
   set handle [open $reports/guides.txt a]
