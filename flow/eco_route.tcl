@@ -41,9 +41,9 @@ if {$clear eq "all"} {
   puts "eco route: wires of $cleared nets removed (ECO_ROUTE_CLEAR = all), guides kept"
 } else {
   foreach pin $clear {
-    # a pin as the router names it: instance name, a slash, terminal name
-    # (the router writes the instance name without the database's
-    # backslashes before brackets)
+    # a pin as the router names it: instance name, a slash, terminal name;
+    # read as a Tcl list, the name loses the backslashes that the database
+    # keeps before brackets
     set slash [string last / $pin]
     set name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$block findInst $name]
