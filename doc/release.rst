@@ -67,6 +67,19 @@ clock nets over 40 um get leaf buffers (1d8272e,
 (``runs/19-release-alone.rst``). The RTL, the bench and the constraints are
 1.0's.
 
+After release 1.1
+-----------------
+
+No release is declared after 1.1. 9ae40b3 changes only the ECO stages: each
+pass's route keeps the wires of the nets that the pass leaves alone, where
+up to run 24 it drew the whole design again (``runs/24-eco-wires.rst``).
+Run 25, ``make signoff`` of 9ae40b3 on run 24's route (run 24 built the
+stages before the ECO from a clean checkout of 668f893, whose flow inputs
+before the ECO equal 9ae40b3's and 782b251's, on a 15-core AMD EPYC with 14
+flow threads), gave SIGNOFF PASS (28 passed) with +30.6 ps of setup at SS, +9.5 ps of
+hold at FF and 46.7 ps of port skew; ``signoff run --release`` was not
+run on it.
+
 What is delivered
 -----------------
 
@@ -199,15 +212,18 @@ What stays open
        accesses per MB
    * - end margins
      - +8.9 ps of setup at SS, +3.4 ps of hold at FF, 59.7 ps of port skew
-       against 62.5, run 23
-     - all pass sign-off but lie within the spread between machines; the
+       against 62.5, run 23; after 1.1, +30.6 ps, +9.5 ps and 46.7
+       ps in run 25 (9ae40b3)
+     - release 1.1's margins lie within the spread between machines: its
        second ECO pass lost 21.6 ps of setup and 6.6 ps of hold from its
-       estimate to its route with 163 nets changed, since its route draws
-       every net anew; keeping the untouched nets' wires is not tried
-       (``runs/23-release-1.1.rst``)
+       estimate to its route, which drew every net anew
+       (``runs/23-release-1.1.rst``); since 9ae40b3 the route keeps the
+       untouched nets' wires and run 25's second pass lost nothing, shown
+       on run 24's route only (``runs/24-eco-wires.rst``)
    * - the ECO's estimate of the nets that it adds at SRAM write pins
-     - 33.3 ps lost from the first pass's estimate to its route in run 22
-     - new hold delay cells 20 um from the tile store SRAM's write-data
-       pins; a session that reads the estimate as the pass does loads them
-       with the pin alone; the second pass closed it
-       (``runs/22-release-1.1-run.rst``)
+     - 33.3 ps lost from the first pass's estimate to its route in runs 22
+       and 24, 29.5 ps in run 25
+     - new hold delay cells at the tile store SRAM's write-data pins, whose
+       nets the pass estimates at 3.0 to 4.0 fF of wire and the route
+       extracts at 3.5 to 5.7 fF; the second pass closes it
+       (``runs/22-release-1.1-run.rst``, ``runs/24-eco-wires.rst``)

@@ -826,8 +826,11 @@ Sign-off judges the final extraction against zero slack and its own limits.
 The figures of a run differ from machine to machine from the clock tree on,
 even at a fixed thread count (run 17 on a 15-core Intel Xeon and run 18 on a
 15-core AMD EPYC read -42.7 and -59.9 ps of setup at SS before the ECO), and
-the ECO's route draws every net anew, so the flow closes each class with a
-margin that covers what its last step can move:
+each ECO pass's route moves the nets that the pass adds or changes away
+from the pass's estimate of them, so the flow closes each class with a
+margin that covers what its last step can move. Since 9ae40b3 an ECO
+pass's route keeps the wires of every net that the pass leaves alone; up
+to run 24 it drew every net anew (runs/24).
 
 .. list-table::
    :header-rows: 1
@@ -845,12 +848,19 @@ margin that covers what its last step can move:
        delay cells 20 um from the pins read 9 to 11 fF extracted; a
        session that reads its estimate as the pass does loads them with
        the pin alone (runs/22). The second pass, which sees those nets
-       extracted, closed it (+30.5 ps on its estimate, +24.3 ps routed)
+       extracted, closed it (+30.5 ps on its estimate, +24.3 ps routed).
+       With the untouched nets' wires kept (run 25), the first pass still
+       lost 29.5 ps there, where the pass's estimate gave the new hold
+       cells' nets 3.0 to 4.0 fF of wire and the route 3.5 to 5.7, and the
+       second pass, with 54 nets routed, lost none (+30.4 ps on its
+       estimate and after its route) (runs/24)
    * - hold at TT and FF
      - the ECO repairs to +10 ps on its own estimate
-     - hold lost 3.2 ps (run 17) and 5.0 ps (run 18) from the estimate to
-       the route; hold inside a block also reads a few ps worse once it sits
-       in the chip
+     - hold lost 3.2 ps (run 17), 5.0 ps (run 18) and 6.6 ps (run 23's
+       second pass) from the estimate to the route when the route drew
+       every net anew, and 0.5 ps in run 25's second pass with the wires
+       kept (runs/24); hold inside a block also reads a few ps worse once
+       it sits in the chip
    * - a violation left by the first ECO pass
      - a second pass, started when the first pass's extraction shows one
      - each pass starts by routing again every net whose guides miss a pin

@@ -311,3 +311,39 @@ the stage was not reached.
      - 1,789 after the tree, 394 at global route, 102 and 16 in the ECO passes
      - 332.2 to 480.5 (final)
      - 148.3 (final)
+   * - 24-eco-wires (run 24)
+     - 668f893 from a clean checkout to detailed route, then 1dae046 (same flow inputs before the ECO); 15-core AMD EPYC, 14 flow threads
+     - ``make signoff`` to its end, both ECO passes, every net routed again in each (the end of the incremental global route removed all wires): SIGNOFF PASS; own clock tree check fails; figures equal run 22's
+     - +0.0243 (final; -0.0106 at global route)
+     - 0
+     - +0.008 (FF)
+     - 0
+     - 0
+     - 13,484 final
+     - 1,819 after the tree, 1 at global route, 34 and 20 in the ECO passes
+     - 320.6 to 482.6 (final)
+     - 162.0 (final)
+   * - 24-eco-wires (trials x1, x2)
+     - run 24's route; 9ae40b3's ECO in parts
+     - first ECO pass with the untouched nets' wires kept: x1 crashed in its route (wires reordered by the extraction), x2 stopped on DRT-1231
+     - +0.0175 (first pass's estimate)
+     - 0
+     - +0.010 (FF, estimate)
+     - -
+     - -
+     - -
+     - 34 in the first pass
+     - -
+     - -
+   * - 24-eco-wires (run 25)
+     - 9ae40b3 on run 24's route (stages before the ECO under equal content stamps); 15-core AMD EPYC, 14 flow threads
+     - ``make signoff`` from the first ECO pass to its end, wires of untouched nets kept (1,431 and 54 nets routed): SIGNOFF PASS
+     - +0.0306 (final; -0.0120 after the first pass)
+     - 0
+     - +0.0095 (FF)
+     - 0
+     - 0
+     - 13,480 final
+     - 1,819 after the tree, 1 at global route, 34 and 4 in the ECO passes
+     - 324.5 to 482.8 (final)
+     - 158.3 (final)

@@ -8,7 +8,7 @@ block, `harissa_idec`, on ASAP7 at 800 MHz with ten SRAM macros; the line
 buffers were rebanked onto pairs of 256x128 macros after the memory release
 withdrew the 256x256 shape (`doc/rebanking.rst`).
 
-![Routed layout of run 23 (782b251): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
+![Routed layout of run 25 (9ae40b3): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
 
 **Release 1.0** is commit 2271c4e at LANES = 2 (`doc/release.rst`). Its
 figures come from run 17, a `make signoff` of that commit from a clean
@@ -23,6 +23,19 @@ machine with 47 GB, ran from synthesis to the own checks in one command in
 PASS** (29 passed) (`runs/23-release-1.1.rst`). Run 22 (37317f8, whose flow
 inputs differ from 782b251 only in a comment) had given SIGNOFF PASS from
 `make signoff` on a 15-core Intel Xeon (`runs/22-release-1.1-run.rst`).
+
+**Since 1.1.** 9ae40b3 makes each ECO pass's route keep the wires of the
+nets that the pass leaves alone: the end of the pass's incremental global
+route had removed every wire in the block, and the extraction at the start
+of a pass had reordered them, so every ECO route up to run 24 drew the
+whole design again (`runs/24-eco-wires.rst`). Run 25, `make signoff` of
+9ae40b3 on run 24's route (the same flow inputs before the ECO, the same
+15-core AMD EPYC machine, 14 flow threads), gave SIGNOFF PASS (28 passed) with +30.6 ps
+of setup at SS, +9.5 ps of hold at FF and 46.7 ps of port skew against
+62.5; its second ECO pass, with 54 nets routed, lost nothing from its
+estimate to its route. The head differs from 9ae40b3 in records and
+comments only. Release 1.1 stays on 782b251 with run 23's figures, which
+the table below gives.
 
 **Status of run 23: signed off by `signoff` in both runs; the own clock
 tree check is open.** Setup (+8.9 ps at SS), hold (+3.4 ps at FF), port
@@ -124,13 +137,19 @@ with its reason:
 
 ## What is open
 
-- End margins. Run 23 closed with +8.9 ps of setup at SS, +3.4 ps of hold
-  at FF and 59.7 ps of port skew against 62.5: all pass sign-off, but they
-  are within the spread seen between machines. Its second ECO pass lost
-  21.6 ps of setup and 6.6 ps of hold from its estimate to its route with
-  only 163 nets changed, since the ECO's route draws every net anew
-  (`runs/23-release-1.1.rst`). Keeping the untouched nets' wires in that
-  route is the next step; not tried.
+- End margins. Release 1.1's run 23 closed with +8.9 ps of setup at SS,
+  +3.4 ps of hold at FF and 59.7 ps of port skew against 62.5, within the
+  spread seen between machines: its second ECO pass lost 21.6 ps of setup
+  and 6.6 ps of hold from its estimate to its route, which drew every net
+  anew (`runs/23-release-1.1.rst`). Since 9ae40b3 the ECO's route keeps the
+  untouched nets' wires, and run 25 closed with +30.6 ps of setup and
+  +9.5 ps of hold, its second pass ending where its estimate ended
+  (`runs/24-eco-wires.rst`). Open: that has been shown on one route only
+  (run 24's), not from a clean checkout of 9ae40b3 or on another machine;
+  port skew comes from the clock tree and moves with it (45.8 ps in runs
+  22 and 24, 46.7 ps in run 25, 59.7 ps in run 23); and the first pass still loses about 30
+  ps at the tile store's write-data pins (next item), so two passes are
+  needed.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
   check): 332.2 to 480.5 ps and 148.3 ps at SS in run 23 (run 22: 320.6 to
   482.6 ps, 162.0 ps; run 17: 313.5 to 493.8 ps, 180.3 ps). The fourth and last attempt
@@ -143,12 +162,14 @@ with its reason:
   per MB, so 64 is out of reach of the interface, and the bench's
   `mode_bins` test fails at 120 cycles.
 - The ECO's estimate of the nets that it adds at the tile store SRAM's
-  write-data pins. Run 22's first pass lost 33.3 ps of setup from its
-  estimate to its route there, more than its 30 ps margin, and the second
-  pass closed it; a session that reads the pass's estimate as the pass does
-  loads those nets' new delay cells with the SRAM pin alone
-  (`runs/22-release-1.1-run.rst`). Run 23's worst setup path ends the same
-  way, at `wd_in[50]` behind a 203 ps hold cell. Not changed yet.
+  write-data pins. Run 22's and run 24's first passes lost 33.3 ps of setup
+  from their estimate to their route there, more than the 30 ps margin,
+  and run 25's, with the untouched nets' wires kept, lost 29.5 ps; the
+  second pass closes it. The pass's own estimate gives the new hold cells'
+  nets 3.0 to 4.0 fF of wire, where the route's extraction reads 3.5 to
+  5.7 fF (`runs/24-eco-wires.rst`; runs/22 had asked whether the estimate
+  held any wire). Run 23's worst setup path ended the same way, at
+  `wd_in[50]` behind a 203 ps hold cell. Not changed yet.
 
 Closed in run 22: clock-pin slew at TT (59.4 ps against 60 in run 17; 48.9
 ps in run 22), by the ECO's move of a leaf clock buffer whose flops read
