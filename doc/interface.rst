@@ -483,6 +483,11 @@ Requests that meet
      - Fixed priority: loop filter, reconstruction, alpha unfilter, output
        packer. Each owns the words it uses at that time (see the
        specification's tile store map), so the order is free for data.
+   * - A tile-store read granted in the cycle after a write to the same
+       word
+     - The memory performs accesses in grant order, one cycle after each
+       grant, so the read returns the word just written. Its data is valid
+       two cycles after its grant.
    * - Two requests outstanding (mode parser and token decoder, or both
        token buffers)
      - Each carries its own tag and the host answers in order. The engine

@@ -268,6 +268,23 @@ active low and asynchronous at the pin. Each is synchronised by two flops in
 its own domain and used synchronously from there on. No flop has an
 asynchronous reset, since the kit's scan flops have none.
 
+The handshake's core reset ``rst`` and the fabric reset each load one
+register per unit, and a unit takes its reset from its own copy only, for
+its flops and for its clock gates' enables alike. The copies are clocked by
+the ungated domain clock. The core has nine copies (the input parser, token
+decoder, transform, reconstruction, loop filter, alpha unfilter, output
+packer, tile store and the core half of the stream interface) and the
+fabric three (compressed-stream framing, the alpha plane count and the
+pixel egress). Every copy is one register after the handshake, so all units
+of a domain enter and leave reset in the same cycle, one cycle after the
+handshake's output. The core-side ports of the stream interface stay closed
+until its copy has fallen, and the pixel port's ``tvalid`` also falls on the
+synchronised fabric reset itself, a cycle before the egress copy, so no
+beat of an old packet shows after a reset. A copy is placed with its unit,
+so no select or data path depends on one register's net across the die.
+Reset gates enables (requests, chip and write enables, clock-gate enables)
+and never the write data of an SRAM.
+
 The stream framing (packet position and the held output beat) is in the
 fabric domain and only ``rst_fabric_n`` resets it. A reset of either domain
 clears the three FIFOs through a request and acknowledge handshake: the side
@@ -359,9 +376,11 @@ Every core unit except the tile store, the above-context memory and the
 core half of the stream interface runs on ``clk_core`` through a clock gate
 of its own (large register groups, such as each entry of the coefficient
 FIFO, have a further gate below it)
-(``clock_gate``, enable = work pending OR ``rst``, test enable ``scan_en``,
-so every unit has a ``scan_en`` port), and takes ``rst``, the
-synchronous active-high core reset from the stream interface. Every handshake
+(``clock_gate``, enable = work pending OR the unit's copy of ``rst``, test
+enable ``scan_en``,
+so every unit has a ``scan_en`` port), and takes its own registered copy
+of ``rst``, the synchronous active-high core reset from the stream
+interface. Every handshake
 is valid/ready: a transfer happens in a cycle where both are high, and a
 sender holds its payload while valid is high and ready is low. Records are the
 packed structs of ``harissa_pkg``. MBs move through the pipeline in raster
@@ -668,9 +687,33 @@ Tile store
 ``tile_store`` holds ``sram_64x256`` and serves four clients, in fixed
 priority: loop filter, reconstruction, alpha unfilter, output packer. The
 packer only reads, so the top ties its write enable and data low. Each
-client has ``req``, ``gnt``, ``we``, ``addr[5:0]``, ``wdata[255:0]``; the read
-data ``rdata[255:0]`` is valid in the cycle after a grant. A word holds four
-rows of eight pixels, pixel (*r*, *c*) in bits [64r+8c+7:64r+8c].
+client has ``req``, ``gnt``, ``we``, ``addr[5:0]``, ``wdata[255:0]``, and
+``gnt`` is combinational from the requests. The granted request (chip
+enable, write enable, address and write data) is registered in flops beside
+the macro, which drive its pins with no logic between, so the memory
+performs each access in the cycle after its grant and the read data
+``rdata[255:0]`` is valid two cycles after the grant. Accesses reach the
+memory in the order of their grants, so a read granted in the cycle after a
+write to the same word returns the written word. A reset gates the chip and
+write enables of the register; an access granted in the cycle before a reset
+is still performed, whole. A word holds four rows of eight pixels, pixel
+(*r*, *c*) in bits [64r+8c+7:64r+8c].
+
+The loop filter's tile reads reach the memory in the same cycle as they did
+through an unregistered port, so their data lands at the same program edge.
+With one pass a read is issued one clock cycle ahead of its program cycle,
+from the control decoded a program cycle ahead. With two passes it is issued
+in the second pass of its own program cycle, where the writes also go, one
+clock cycle before the first pass of the next program cycle, where it went
+before. The filter's writes reach the memory one cycle later than before. No
+program has a write in the program cycle before a read, so an early read
+never meets a write in one cycle, and a program runs to its end without a
+hold once started (emits are posted in the states after it), so an early
+read is never left waiting on a program cycle that has not come. The output
+packer reads the first word of a packet in its set-up cycle and the next
+group's first word with the second or third row of a group, so that the
+extra cycle is hidden. Such an early word is dropped and read again if the
+group's fourth row has not left when it lands.
 
 .. list-table:: Tile store map
    :header-rows: 1
