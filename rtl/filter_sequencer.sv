@@ -644,24 +644,33 @@ module filter_sequencer
   assign pop_valid = ctl.pop_valid;
   assign pop_side = ctl.pop_side;
 
-  // Requests. With two passes a write goes out in the second pass, a tile read
-  // one program cycle late and a line-buffer access two program cycles late,
-  // so that every load lands at the same program edge as with one pass.
+  // Requests. The tile store registers every request before its memory, so a
+  // tile read is issued one clock cycle ahead of its program cycle: with one
+  // pass from the next program cycle's control, with two passes in the second
+  // pass of its own program cycle, where the writes also go. With two passes a
+  // line-buffer access goes out two program cycles late. Every load then lands
+  // at the same program edge as with one pass. No program has a write in the
+  // program cycle before a read, so an early read never meets a write.
   logic       tile_read_issue;
   logic [1:0] tile_read_target;
 
-  // addresses of the program cycle
+  // addresses
   logic [5:0] ctl_tile_addr;
+  logic [5:0] next_tile_addr;
   logic [7:0] ctl_lb_addr;
-  logic [5:0] tile_base_addr;
   logic [MB_X_BITS-1:0] lb_column;
 
-  always_comb begin
-    case (ctl.tile_base)
-      BASE_LEFT:  tile_base_addr = 6'(TS_MB_WORDS) * {4'd0, left_buffer};
-      BASE_STRIP: tile_base_addr = 6'(TS_STRIP_BASE) + {3'd0, strip, 2'd0};
-      default:    tile_base_addr = 6'(TS_MB_WORDS) * {4'd0, current_buffer};
+  function automatic logic [5:0] tile_address(input control_t c);
+    logic [5:0] base;
+    case (c.tile_base)
+      BASE_LEFT:  base = 6'(TS_MB_WORDS) * {4'd0, left_buffer};
+      BASE_STRIP: base = 6'(TS_STRIP_BASE) + {3'd0, strip, 2'd0};
+      default:    base = 6'(TS_MB_WORDS) * {4'd0, current_buffer};
     endcase
+    tile_address = base + {2'd0, c.tile_word};
+  endfunction
+
+  always_comb begin
     case (ctl.lb_column)
       COLUMN_LEFT: lb_column = mb_x - 1'b1;
       COLUMN_SCAN: lb_column = scan_column;
@@ -669,7 +678,8 @@ module filter_sequencer
     endcase
   end
 
-  assign ctl_tile_addr = tile_base_addr + {2'd0, ctl.tile_word};
+  assign ctl_tile_addr = tile_address(ctl);
+  assign next_tile_addr = tile_address(ctl_next);
   assign ctl_lb_addr = {lb_column, ctl.lb_pair};
 
   // Copies of the write select and the left-word select, one for each 64-bit
@@ -704,46 +714,39 @@ module filter_sequencer
     assign from_left_copies[r] = from_left_copy;
   end
 
-  assign tile_write_select = tile_write_copies & {4{!rst}};
+  // Reset gates the request, not the write data, so the selects carry no reset.
+  assign tile_write_select = tile_write_copies;
   assign tile_from_left_select = from_left_copies;
 
-  assert property (@(posedge clk) tile_write_select == {4{tile_req && tile_we}});
+  assert property (@(posedge clk) disable iff (rst) tile_write_select == {4{tile_req && tile_we}});
   assert property (@(posedge clk) from_left_copies == {4{ctl.tile_from_left}});
 
   if (PASSES == 1) begin : g_requests_single
-    assign tile_req = !rst && ctl.tile_valid;
-    assign tile_we = ctl.tile_write;
-    assign tile_addr = ctl_tile_addr;
+    assign tile_read_issue = running && ctl_next.tile_valid && !ctl_next.tile_write;
+    assign tile_read_target = ctl_next.tile_target;
+    assign tile_req = !rst && (tile_read_issue || (ctl.tile_valid && ctl.tile_write));
+    assign tile_we = ctl.tile_valid && ctl.tile_write;
+    assign tile_addr = tile_we ? ctl_tile_addr : next_tile_addr;
     assign tile_from_left = ctl.tile_from_left;
-    assign tile_read_issue = ctl.tile_valid && !ctl.tile_write;
-    assign tile_read_target = ctl.tile_target;
     assign lb_y_req = ctl.lb_valid && !ctl.lb_chroma;
     assign lb_c_req = ctl.lb_valid && ctl.lb_chroma;
     assign lb_we = ctl.lb_write;
     assign lb_addr = ctl_lb_addr;
   end else begin : g_requests_delayed
-    logic       read_delayed_valid;
-    logic [5:0] read_delayed_addr;
-    logic [1:0] read_delayed_target;
     logic [1:0] lb_delayed_valid;
     logic [1:0] lb_delayed_chroma;
     logic [1:0] lb_delayed_write;
     logic [7:0] lb_delayed_addr [2];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        read_delayed_valid <= 1'b0;
+      if (rst)
         lb_delayed_valid <= '0;
-      end else if (last_phase) begin
-        read_delayed_valid <= ctl.tile_valid && !ctl.tile_write;
+      else if (last_phase)
         lb_delayed_valid <= {lb_delayed_valid[0], ctl.lb_valid};
-      end
     end
 
     always_ff @(posedge clk) begin
       if (last_phase) begin
-        read_delayed_addr <= ctl_tile_addr;
-        read_delayed_target <= ctl.tile_target;
         lb_delayed_chroma <= {lb_delayed_chroma[0], ctl.lb_chroma};
         lb_delayed_write <= {lb_delayed_write[0], ctl.lb_write};
         lb_delayed_addr[1] <= lb_delayed_addr[0];
@@ -751,11 +754,11 @@ module filter_sequencer
       end
     end
 
-    assign tile_read_issue = !phase && read_delayed_valid;
-    assign tile_read_target = read_delayed_target;
-    assign tile_req = !rst && (tile_read_issue || (phase && ctl.tile_valid && ctl.tile_write));
-    assign tile_we = phase;
-    assign tile_addr = phase ? ctl_tile_addr : read_delayed_addr;
+    assign tile_read_issue = phase && ctl.tile_valid && !ctl.tile_write;
+    assign tile_read_target = ctl.tile_target;
+    assign tile_req = !rst && phase && ctl.tile_valid;
+    assign tile_we = ctl.tile_write;
+    assign tile_addr = ctl_tile_addr;
     assign tile_from_left = ctl.tile_from_left;
     assign lb_y_req = !phase && lb_delayed_valid[1] && !lb_delayed_chroma[1];
     assign lb_c_req = !phase && lb_delayed_valid[1] && lb_delayed_chroma[1];
@@ -764,22 +767,30 @@ module filter_sequencer
   end
 
   // loads in flight; the tile store grants the filter at once
+  logic       tile_pending;
+  logic [1:0] tile_pending_target;
   logic [3:1] lb_pending;
   logic [3:1] lb_pending_plane;
   logic [3:1] lb_pending_pair;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      tile_pending <= 1'b0;
       tile_land <= 1'b0;
       lb_pending <= '0;
     end else begin
-      tile_land <= tile_read_issue;
+      tile_pending <= tile_read_issue;
+      tile_land <= tile_pending;
       lb_pending <= {lb_pending[2:1], (lb_y_req || lb_c_req) && !lb_we};
     end
   end
 
+  // an early read never shares a cycle with a write
+  assert property (@(posedge clk) disable iff (rst) !(tile_read_issue && ctl.tile_valid && ctl.tile_write));
+
   always_ff @(posedge clk) begin
-    tile_land_target <= tile_read_target;
+    tile_pending_target <= tile_read_target;
+    tile_land_target <= tile_pending_target;
     lb_pending_plane <= {lb_pending_plane[2:1], lb_c_req};
     lb_pending_pair <= {lb_pending_pair[2:1], lb_addr[0]};
   end

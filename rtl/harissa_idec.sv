@@ -101,6 +101,30 @@ module harissa_idec
     .pix_last            (pix_last)
   );
 
+  // Reset copies, one register per unit at the same depth as the stream
+  // interface's own, so that every unit leaves reset in one cycle and no
+  // unit's reset is one net across the die. The tile store's copy gates its
+  // memory enables.
+  (* keep *) logic rst_parser;
+  (* keep *) logic rst_token;
+  (* keep *) logic rst_transform;
+  (* keep *) logic rst_recon;
+  (* keep *) logic rst_filter;
+  (* keep *) logic rst_alpha;
+  (* keep *) logic rst_packer;
+  (* keep *) logic rst_tile;
+
+  always_ff @(posedge clk_core) begin
+    rst_parser <= rst;
+    rst_token <= rst;
+    rst_transform <= rst;
+    rst_recon <= rst;
+    rst_filter <= rst;
+    rst_alpha <= rst;
+    rst_packer <= rst;
+    rst_tile <= rst;
+  end
+
   // input parser
   logic                        frame_start;
   logic                        frame_done;
@@ -147,7 +171,7 @@ module harissa_idec
 
   input_parser u_parser (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst             (rst_parser),
     .scan_en         (scan_en),
     .cmp_valid       (cmp_valid),
     .cmp_ready       (cmp_ready),
@@ -251,7 +275,7 @@ module harissa_idec
 
   token_decoder u_token (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst             (rst_token),
     .scan_en         (scan_en),
     .frame_start     (frame_start),
     .cfg             (cfg),
@@ -302,7 +326,7 @@ module harissa_idec
     .LANES (LANES)
   ) u_transform (
     .clk        (clk_core),
-    .rst        (rst),
+    .rst        (rst_transform),
     .scan_en    (scan_en),
     .coef_valid (coef_valid),
     .coef_ready (coef_ready),
@@ -345,6 +369,7 @@ module harissa_idec
 
   tile_store u_tile_store (
     .clk                  (clk_core),
+    .rst                  (rst_tile),
     .filter_req           (filter_tile_req),
     .filter_gnt           (filter_tile_gnt),
     .filter_we            (filter_tile_we),
@@ -382,7 +407,7 @@ module harissa_idec
     .LANES (LANES)
   ) u_recon (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst            (rst_recon),
     .scan_en        (scan_en),
     .cfg            (cfg),
     .res_valid      (res_valid),
@@ -413,7 +438,7 @@ module harissa_idec
     .LANES (LANES)
   ) u_filter (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst            (rst_filter),
     .scan_en        (scan_en),
     .cfg            (cfg),
     .fstrength      (fstrength),
@@ -446,7 +471,7 @@ module harissa_idec
 
   alpha_unfilter u_alpha (
     .clk            (clk_core),
-    .rst            (rst),
+    .rst            (rst_alpha),
     .scan_en        (scan_en),
     .frame_start    (frame_start),
     .cfg            (cfg),
@@ -477,7 +502,7 @@ module harissa_idec
     .LANES (LANES)
   ) u_packer (
     .clk             (clk_core),
-    .rst             (rst),
+    .rst             (rst_packer),
     .scan_en         (scan_en),
     .reset_by_core   (reset_by_core),
     .reset_by_fabric (reset_by_fabric),

@@ -59,13 +59,14 @@ module output_packer
   output logic                 pix_last
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PACK_IDLE,
     PACK_STATUS,
     PACK_SETUP,
     PACK_HEAD,
     PACK_READ_A,
     PACK_READ_B,
+    PACK_WAIT,
     PACK_LOAD,
     PACK_ROWS
   } pack_state_t;
@@ -117,6 +118,11 @@ module output_packer
   logic [255:0]         word_b_q;
   logic                 capture_a_q;
   logic                 capture_b_q;
+  logic                 capture_a_late_q;
+  logic                 capture_b_late_q;
+  logic                 prefetched_q;
+  logic                 prefetch_a;
+  logic                 prefetch_drop;
 
   // frame status
   logic                 counting_q;
@@ -198,14 +204,14 @@ module output_packer
 
   clock_gate u_word_a_gate (
     .clk     (clk),
-    .enable  (capture_a_q | rst),
+    .enable  ((capture_a_late_q & ~prefetch_drop) | rst),
     .scan_en (scan_en),
     .gclk    (word_a_clk)
   );
 
   clock_gate u_word_b_gate (
     .clk     (clk),
-    .enable  (capture_b_q | rst),
+    .enable  (capture_b_late_q | rst),
     .scan_en (scan_en),
     .gclk    (word_b_clk)
   );
@@ -303,15 +309,29 @@ module output_packer
   assign row_push         = (state_q == PACK_ROWS) & pix_ready;
   assign packet_end       = row_push & (rows_left_q == 5'd1);
   assign group_end        = row_push & (row_q == 2'd3) & ~packet_end;
-  assign issue_next_group = group_end;
+  assign issue_next_group = group_end & ~prefetched_q;
 
-  // The first word is read while the header beat waits.
-  assign read_a  = (state_q == PACK_HEAD) | (state_q == PACK_READ_A) | issue_next_group;
-  assign read_b  = (state_q == PACK_READ_B);
+  // The next group's first word is read with the second or third row of a
+  // group that has a next one, and its second word with the fourth row, so
+  // the words land as the fourth row leaves. If the fourth row has not left
+  // when the first word lands, that word is dropped and read again after it.
+  assign prefetch_a    = row_push & ~prefetched_q &
+                         (((row_q == 2'd1) & (rows_left_q > 5'd3)) | ((row_q == 2'd2) & (rows_left_q > 5'd2)));
+  assign prefetch_drop = capture_a_late_q & (state_q == PACK_ROWS) & ~((row_q == 2'd3) & pix_ready);
+
+  // A packet's first word is read from its set-up cycle on, and the second
+  // while the header beat waits.
+  assign read_a  = setup_load | ((state_q == PACK_HEAD) & ~prefetched_q) | (state_q == PACK_READ_A)
+                 | issue_next_group | prefetch_a;
+  assign read_b  = (state_q == PACK_READ_B) | ((state_q == PACK_HEAD) & prefetched_q) | (group_end & prefetched_q);
   assign tile_req  = read_a | read_b;
 
   always_comb begin
-    if (read_b)
+    if (state_q == PACK_SETUP)
+      tile_addr = setup_addr_a;
+    else if (read_b && state_q == PACK_ROWS)
+      tile_addr = addr_b_q + {3'b000, group_q + 2'd1, 1'b0};
+    else if (read_b)
       tile_addr = addr_b_q + {3'b000, group_q, 1'b0};
     else if (state_q == PACK_ROWS)
       tile_addr = addr_a_q + {3'b000, group_q + 2'd1, 1'b0};
@@ -319,8 +339,12 @@ module output_packer
       tile_addr = addr_a_q + {3'b000, group_q, 1'b0};
   end
 
+  // The header state reads its second word again each cycle that the header
+  // waits, so only the read in the cycle that the header leaves releases the
+  // job. A second word read with the fourth row counts that row as still to send.
   assign release_job = ((state_q == PACK_SETUP) & setup_skip & setup_last_part) |
-                       (read_b & tile_gnt & last_part_q & (rows_left_q <= 5'd4));
+                       (read_b & tile_gnt & last_part_q & ((state_q != PACK_HEAD) | pix_ready) &
+                        (rows_left_q <= ((state_q == PACK_ROWS) ? 5'd5 : 5'd4)));
 
   // control
   always_ff @(posedge gclk) begin
@@ -334,12 +358,23 @@ module output_packer
       reset_pending_q <= 1'b1;
       capture_a_q     <= 1'b0;
       capture_b_q     <= 1'b0;
+      capture_a_late_q <= 1'b0;
+      capture_b_late_q <= 1'b0;
+      prefetched_q    <= 1'b0;
       buf_free_q      <= 1'b0;
       strip_free_q    <= 1'b0;
       alpha_free_q    <= 1'b0;
     end else begin
+      // tile store data is valid two cycles after the grant
       capture_a_q  <= read_a & tile_gnt;
       capture_b_q  <= read_b & tile_gnt;
+      capture_a_late_q <= capture_a_q;
+      capture_b_late_q <= capture_b_q;
+
+      if ((prefetch_a | setup_load | ((state_q == PACK_HEAD) & ~prefetched_q & ~pix_ready)) & tile_gnt)
+        prefetched_q <= 1'b1;
+      else if (group_end | prefetch_drop | ((state_q == PACK_HEAD) & pix_ready))
+        prefetched_q <= 1'b0;
       buf_free_q   <= release_job & (job_kind_q == JOB_TOP);
       strip_free_q <= release_job & (job_kind_q == JOB_BOTTOM);
       alpha_free_q <= release_job & (job_kind_q == JOB_ALPHA);
@@ -416,7 +451,9 @@ module output_packer
         end
 
         PACK_HEAD: begin
-          if (pix_ready & tile_gnt)
+          if (pix_ready & tile_gnt & prefetched_q)
+            state_q <= PACK_WAIT;
+          else if (pix_ready & (tile_gnt | prefetched_q))
             state_q <= PACK_READ_B;
           else if (pix_ready)
             state_q <= PACK_READ_A;
@@ -429,7 +466,11 @@ module output_packer
 
         PACK_READ_B: begin
           if (tile_gnt)
-            state_q <= PACK_LOAD;
+            state_q <= PACK_WAIT;
+        end
+
+        PACK_WAIT: begin
+          state_q <= PACK_LOAD;
         end
 
         PACK_LOAD: begin
@@ -443,7 +484,9 @@ module output_packer
               job_active_q <= 1'b0;
             else
               job_chroma_q <= 1'b1;
-          end else if (group_end & tile_gnt) begin
+          end else if (group_end & tile_gnt & prefetched_q) begin
+            state_q <= PACK_WAIT;
+          end else if (group_end & (tile_gnt | prefetched_q)) begin
             state_q <= PACK_READ_B;
           end else if (group_end) begin
             state_q <= PACK_READ_A;

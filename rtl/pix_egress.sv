@@ -2,6 +2,7 @@
 module pix_egress (
   input  logic         clk,
   input  logic         reset,
+  input  logic         stop,
   input  logic         open,
   input  logic         core_reset_event,
 
@@ -75,7 +76,9 @@ module pix_egress (
       data_q <= fifo_data[127:0];
   end
 
-  assign tvalid = valid_q & ~reset;
+  // The port stops on the synchronised reset, a cycle before this unit's own
+  // reset register clears the held beat, so the beat never shows after a reset.
+  assign tvalid = valid_q & ~stop & ~reset;
   assign tdata  = data_q;
   assign tkeep  = control_q[15:0];
   assign tuser  = control_q[19:16];

@@ -109,13 +109,30 @@ module stream_if
     .core_reset_event (core_reset_event)
   );
 
-  // Core-side ports stay closed until rst has fallen, so no unit in reset sees a transfer.
-  assign core_hold = core_freeze | rst;
+  // Reset copies, one register per unit, each loaded from the handshake. The
+  // core units take theirs in the top, at the same depth as rst_ports, so the
+  // core-side ports stay closed until every unit has left reset.
+  (* keep *) logic rst_ports;
+  (* keep *) logic cmp_reset;
+  (* keep *) logic plane_reset;
+  (* keep *) logic pix_reset;
+
+  always_ff @(posedge clk_core) begin
+    rst_ports <= rst;
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    cmp_reset <= fabric_reset;
+    plane_reset <= fabric_reset;
+    pix_reset <= fabric_reset;
+  end
+
+  assign core_hold = core_freeze | rst_ports;
 
   // compressed words, fabric to core
   stream_ingress u_cmp_ingress (
     .clk              (clk_fabric),
-    .reset            (fabric_reset),
+    .reset            (cmp_reset),
     .open             (fabric_open),
     .core_reset_event (core_reset_event),
     .fifo_full        (cmp_full),
@@ -159,7 +176,7 @@ module stream_if
 
   // Both ports are closed in the cycle of core_reset_event, so no count changes there.
   always_ff @(posedge clk_fabric) begin
-    if (fabric_reset) begin
+    if (plane_reset) begin
       planes_owed_q    <= 3'd0;
       planes_to_drop_q <= 3'd0;
     end else if (core_reset_event) begin
@@ -233,7 +250,8 @@ module stream_if
 
   pix_egress u_pix_egress (
     .clk              (clk_fabric),
-    .reset            (fabric_reset),
+    .reset            (pix_reset),
+    .stop             (fabric_reset),
     .open             (fabric_open),
     .core_reset_event (core_reset_event),
     .fifo_empty       (pix_empty),

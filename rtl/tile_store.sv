@@ -1,6 +1,12 @@
-// Tile store memory with its fixed-priority arbiter (loop filter, reconstruction, alpha unfilter, output packer)
+// Tile store memory with its fixed-priority arbiter (loop filter, reconstruction,
+// alpha unfilter, output packer). The granted request is registered beside the
+// macro, so its pins see only flops and a hold delay cell at a pin sits on a
+// path with most of the period to spare. Each access reaches the memory in the
+// cycle after its grant, in grant order, and read data is valid two cycles
+// after the grant.
 module tile_store (
   input  logic         clk,
+  input  logic         rst,
 
   input  logic         filter_req,
   output logic         filter_gnt,
@@ -79,12 +85,33 @@ module tile_store (
     end
   end
 
+  // request register; reset gates the enables only
+  logic         ce_q;
+  logic         we_q;
+  logic [5:0]   addr_q;
+  logic [255:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end else begin
+      ce_q <= ce;
+      we_q <= ce && we;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    addr_q <= addr;
+    wdata_q <= wdata;
+  end
+
   sram_64x256 u_memory (
     .clk   (clk),
-    .ce    (ce),
-    .we    (we),
-    .addr  (addr),
-    .wdata (wdata),
+    .ce    (ce_q),
+    .we    (we_q),
+    .addr  (addr_q),
+    .wdata (wdata_q),
     .rdata (rdata)
   );
 

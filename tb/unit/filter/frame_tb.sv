@@ -167,6 +167,7 @@ module frame_tb
 
   tile_store u_tile_store (
     .clk                  (clk),
+    .rst                  (rst),
     .filter_req           (filter_req),
     .filter_gnt           (filter_gnt),
     .filter_we            (filter_we),
@@ -319,6 +320,8 @@ module frame_tb
               @(negedge clk);
             after_edge();
             packer_req = 1'b0;
+            // read data is valid two cycles after the grant
+            @(posedge clk);
             @(negedge clk);
             if (rdata !== expected_word[word_index + k]) begin
               errors++;

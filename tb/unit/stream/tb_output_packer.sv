@@ -118,11 +118,19 @@ module tb_output_packer;
 
   always_comb ts_gnt = ts_req && grant_open;
 
+  // The tile store registers the request, so the word is valid only in the
+  // second cycle after the grant; every other cycle shows a marker.
+  logic       read_pending = 1'b0;
+  logic [5:0] read_addr;
+
   always @(posedge clk) begin
-    if (ts_req && ts_gnt) begin
+    if (ts_req && ts_gnt)
       reads++;
+    read_pending <= ts_req && ts_gnt;
+    read_addr <= ts_addr;
+    if (read_pending) begin
       for (int k = 0; k < 32; k++)
-        ts_rdata[8 * k +: 8] <= stored_byte(ts_addr, k);
+        ts_rdata[8 * k +: 8] <= stored_byte(read_addr, k);
     end else begin
       ts_rdata <= {8{32'hdeadbeef}};
     end
