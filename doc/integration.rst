@@ -170,11 +170,34 @@ must therefore hold its own drop at the block's pins to 2% less the block's
 measured drop. Run 17 (``runs/17-release-make-signoff.rst``, the ``make
 signoff`` of release 1.0) measured 1.07% (7.5 mV) static at TT, as runs 12
 and 15 did, so the top level may lose at most 0.93% down to the block's
-pins. The SRAM loads in that analysis are the figures
-of the specification (2.0 mW for each 256x128 and the 64x256, 1.2 mW for the
-256x64, 0.8 mW for the 256x32 and each 128x64), since the kit's SRAM models
-are abstract, so the block's figure is an estimate. Run 17 gave 51.3 mW on the
-sustained workload, 35.3 mW of it those SRAM loads.
+pins.
+
+Sign-off's power figure adds the SRAM loads of the specification (2.0 mW for
+each 256x128 and the 64x256, 1.2 mW for the 256x64, 0.8 mW for the 256x32
+and each 128x64, 15.6 mW for the ten) to each macro's own power from its
+Liberty model, which is abstract. Both parts are estimates. Run 25 (9ae40b3)
+gave 51.3 mW at TT on the sustained workload:
+
+.. list-table:: Power of run 25 on the workload (sign-off power report)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - standard cells (internal, switching and leakage)
+     - 16.0
+   * - SRAM macros, their Liberty models
+     - 19.7
+   * - SRAM loads of the specification
+     - 15.6
+   * - total (sign-off ``power_mw``)
+     - 51.3
+
+Sign-off's ``macro_power_mw`` of 35.3 mW is the sum of the last two rows, not
+the specification's loads alone. The integrator's power budget should use the
+signed-off total of 51.3 mW, which is also the power behind the IR-drop
+figure above. It counts the SRAMs twice over (their models and the
+specified loads), so it is an upper bound; a budget that takes the
+specification's loads as the whole SRAM power would be 31.6 mW.
 
 Clocks
 ------

@@ -102,7 +102,7 @@ otherwise.
 | RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,130 of 16,201 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
 | Equivalence, crossings, structure, gate-level simulation | sign-off's | pass | sign-off |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
-| Power | reported | 51.3 mW on the workload (most of it the SRAMs' specified loads) | sign-off power |
+| Power | reported | 51.3 mW on the workload at TT: 16.0 mW of standard cells, 19.7 mW from the SRAMs' Liberty models and 15.6 mW of the specification's SRAM loads, which sign-off adds to each macro (its `macro_power_mw` of 35.3 mW is those two together); budget 51.3 mW (`doc/integration.rst`) | sign-off power, run 25 (run 23: 51.3 mW) |
 | Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 85,626 at synthesis and 87,459 placed (+2.9%, own check met) | own check; sign-off figures |
 | Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.2% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
@@ -134,6 +134,17 @@ with its reason:
 - reconstruction and the alpha unfilter give the tile store one registered
   copy of their request per 64-bit row (a649676; run 11's worst setup path).
   Runs 12 and 13 include it.
+- the tile store registers the granted request (chip enable, write enable,
+  address, write data) in flops beside its macro, so read data comes two
+  cycles after the grant; the loop filter issues its reads so that they
+  reach the memory in the same cycle as before, and the packer reads ahead
+  to hide the extra cycle. Every unit takes its own registered copy of its
+  domain's reset, and reset no longer reaches any SRAM's write data
+  (9b63164). The reason is the worst setup path of run 23 and of a clean
+  rebuild of release 1.1: the one core reset register drove the loop
+  filter's write select across the die into the tile store's write-data
+  multiplexer, ending behind a 200 ps hold cell at `wd_in[51]`
+  (doc/design_review.rst, R18 to R24, for its review).
 
 ## What is open
 
@@ -160,7 +171,14 @@ with its reason:
   further attempt is made.
 - LANES = 8 misses its rate. The alpha stream alone needs 102.4 core cycles
   per MB, so 64 is out of reach of the interface, and the bench's
-  `mode_bins` test fails at 120 cycles.
+  `mode_bins` test fails at 120 cycles. The other lane counts that the
+  requirements accept were benched for the first time at 9b63164 (`make
+  bench-lanes`, workload and `mode_bins` only): LANES = 3 gives 202 cycles
+  per MB on both (606 against 512; the loop filter runs two passes at three
+  lanes), and LANES = 5, 6 and 7 give 108 on the workload (540, 648 and 756)
+  and 120 on 119 mode bins, for the same alpha-stream reason. Only LANES = 2
+  (as built) and 4 meet the rate. These misses are older than 9b63164, which
+  did not change them.
 - The ECO's estimate of the nets that it adds at the tile store SRAM's
   write-data pins. Run 22's and run 24's first passes lost 33.3 ps of setup
   from their estimate to their route there, more than the 30 ps margin,
