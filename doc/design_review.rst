@@ -233,3 +233,89 @@ design as it stood, and the design was changed only where the test failed.
        126 (LANES = 2 unchanged, proved by equivalence).
      - unit bench ``tb/unit/mode`` (119-bin MBs, at most 128 cycles);
        bench ``test=mode_bins``; ``make bench-lanes LANES=4``
+
+Review of the tile store register and the reset copies
+------------------------------------------------------
+
+The tile store's request register and the per-unit reset copies change how
+the units meet the tile store, so the changed part of the specification was
+read once more before the RTL, with only the requirements, that part and
+the loop filter's access schedule in hand. The reading worked a write and a
+read of one word in adjacent cycles, resets in mid-write, filter reads
+beside the other clients' accesses, buffer hand-overs and both filter pass
+counts through it cycle by cycle. Its cases without a fault are covered by
+``tb/unit/tile``. R18 to R24 are the faults it reported, with what was found
+when each was checked against the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R18
+     - The plan gave each clock gate the enable "work pending OR ``rst``"
+       while the unit's flops take the copy. An idle unit would then see one
+       clocked reset edge fewer than the copy's length, none for a one-cycle
+       reset, and keep stale credits into the next frame.
+     - serious as written
+     - The enable is work pending OR the unit's own copy, as the RTL has it
+       (a unit's ``rst`` port is its copy), and the copies are clocked by the
+       ungated clock. The handshake holds ``rst`` for the whole exchange, so
+       a one-cycle pin pulse still gives a reset of several cycles. The
+       plan's wording was corrected.
+     - bench ``test=core_reset`` (a one-cycle core reset, then a frame);
+       ``tb/unit/stream`` (one-cycle core and fabric resets);
+       ``tb/unit/gating``
+   * - R19
+     - After a core reset alone, the ports would reopen when both sides are
+       out of reset, before the FIFO pointers clear, so old pixel beats or a
+       torn pointer could follow the reset status.
+     - none in the design
+     - The core-side ports are held closed by the handshake's freeze, which
+       lasts until the clear has been exchanged, and by the stream
+       interface's own copy after it. The plan now says so.
+     - ``tb/unit/stream`` (resets with pixel beats in flight: abort beat,
+       then reset status, nothing stale); bench ``test=core_reset``
+   * - R20
+     - If a filter program could hold once started, a read issued a cycle
+       ahead of its program cycle would land while that program cycle waits,
+       and the filter would load another client's data.
+     - none in the design
+     - A program never holds: emits are posted in the states after it. The
+       plan now says so.
+     - bench ``test=backpressure`` at LANES = 2, 4 and 8 (``make
+       bench-lanes``), with the pixel port stalled
+   * - R21
+     - At LANES = 3 the filter runs two passes, about 195 cycles per MB
+       against a budget of 171, and at LANES = 6 and 7 the filter and the
+       tile store's 84 accesses per MB exceed 85 and 73 cycles.
+     - serious at those lane counts (not introduced by this change)
+     - None in this change. Measured and listed as misses beside LANES = 8
+       (README, What is open).
+     - ``make bench-lanes LANES=3``, ``LANES=5``, ``LANES=6``, ``LANES=7``
+   * - R22
+     - The tile store had no reset copy of its own in the plan, so its
+       enables would be gated by ``rst`` a cycle before its clients, and a
+       request granted in that cycle would be dropped.
+     - minor
+     - The tile store has its own copy, at the clients' depth.
+     - ``tb/unit/tile`` (reset in mid-write, first access after reset)
+   * - R23
+     - Input ``tready`` can stay high for up to three fabric cycles after a
+       core reset, while the request crosses.
+     - none in the design
+     - The interface already states that the beats taken in those cycles
+       are lost with the frame.
+     - ``tb/unit/stream``; bench ``test=core_reset``
+   * - R24
+     - "In the second pass of its program cycle" could be read as one
+       program cycle late at two passes.
+     - minor (wording)
+     - The plan now says that the read goes in the second pass of its own
+       program cycle, one clock cycle before where it went before, and
+       lands at the same program edge.
+     - ``tb/unit/filter`` frame bench at two passes; bench at LANES = 2

@@ -20,3 +20,4 @@ for seed in 1 2 3; do
   grep -q "^PASS" "$work/run_$seed.log" || status=FAIL
 done
 echo $status
+[ "$status" = PASS ]

@@ -18,3 +18,4 @@ for seed in 1 2 3 4; do
   grep -q "^PASS" "$work/run_$seed.log" || status=FAIL
 done
 echo $status
+[ "$status" = PASS ]

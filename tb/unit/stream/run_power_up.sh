@@ -15,4 +15,4 @@ iverilog -g2012 -gno-assertions -o "$work/sim.vvp" \
 
 vvp -n "$work/sim.vvp" > "$work/run.log" 2>&1 || true
 grep -E "^(PASS|FAIL)" "$work/run.log"
-grep -q "^PASS" "$work/run.log" && echo PASS || echo FAIL
+if grep -q "^PASS" "$work/run.log"; then echo PASS; else echo FAIL; exit 1; fi

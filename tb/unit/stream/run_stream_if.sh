@@ -20,3 +20,4 @@ for run in "1 1000" "2 997" "3 1013" "4 1000" "5 1250" "6 1100"; do
   grep -q "^PASS" "$work/run_$1.log" || status=FAIL
 done
 echo $status
+[ "$status" = PASS ]

@@ -43,3 +43,4 @@ for case in plimit_64x48 parts4_48x80 mid0_32x64 used1_32x32; do
 done
 
 echo $status
+[ "$status" = PASS ]
