@@ -77,9 +77,11 @@ for inst in block.getInsts():
 # that reset defines, or the port reads X after reset. A flop qualifies when,
 # with both domain resets asserted, scan_en low and every other flop and input
 # unknown, its D input and the enables of the clock gates above it evaluate
-# to constants. The resets are the nets rst (core) and u_stream/fabric_reset.
-# A synchroniser's first stage never ends a chain.
-RESET_NETS = {"rst": 1, "u_stream/fabric_reset": 1}
+# to constants. The core reset is the net rst. The fabric reset, whose net
+# the placement's buffering renames, and every unit's reset copy settle
+# through the flops from the reset pins (below). A synchroniser's first
+# stage never ends a chain.
+RESET_NETS = {"rst": 1}
 first_stage = re.compile(r"stage1_q")
 
 functions = {}
