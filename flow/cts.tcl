@@ -1,6 +1,16 @@
 # Clock tree of harissa_idec, then setup and hold repair at the slow and fast corners
 source flow/corners.tcl
 read_db $::env(INPUT_ODB)
+
+# Mirroring of the placement's cells. optimize_mirroring takes cells from
+# nets of equal wire length in an order that follows the nets' addresses in
+# memory, so after other commands in the same process two runs on one
+# database mirrored different cells (four of 33,067 in two builds of
+# ea5a251, and 4 results in 7 runs at 7 threads, 3 at one thread with the
+# environment changed; runs/26). Run first after read_db it gave one result
+# in 7 of 7 runs at 1 and 7 threads, so each stage that needs it runs it
+# there, on the previous stage's detailed placement.
+optimize_mirroring
 read_sdc $::env(FUNC_SDC)
 source flow/flow_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -404,9 +414,8 @@ repair_timing -hold -setup_margin $::env(CTS_HOLD_SETUP_MARGIN_PS) -hold_margin 
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 report_corner_slack $slack_report "after hold repair"
 
-# detailed placement
+# detailed placement; mirroring follows at the start of global route
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports

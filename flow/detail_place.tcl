@@ -67,9 +67,9 @@ foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
   repair_tie_fanout -max_fanout 8 $library/$cell/$port
 }
 
-# detailed placement
+# Detailed placement. Mirroring waits for the clock tree stage, which runs
+# it first after reading the database (see there).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports

@@ -7,7 +7,7 @@ export $(flow_settings)
 FLOW_DIR ?= build/flow
 PLATFORM_DIR ?= build/platform
 DESIGN_JSON ?= design.json
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 14
 SIGNOFF_CONFIG ?= signoff/harissa_idec.toml
 
 flow_logs := $(FLOW_DIR)/logs
@@ -52,7 +52,7 @@ define content_stamp
 endef
 
 .PHONY: platform synth floorplan scan-swap pdn global-place clone-gates scan-stitch place cts global-route route eco final gds \
-  layout-images handoff flow signoff release-check eco2 ci-flow ci flow-clean
+  layout-images handoff flow signoff release-check eco2 ci-flow ci flow-clean stage-digests
 FORCE:
 
 # run-time platform
@@ -290,14 +290,20 @@ $(handoff_dir)/manifest.txt: $(FLOW_DIR)/6_final.gds flow/handoff.tcl
 # the whole flow, then sign-off and the project's own checks on it
 flow: gds layout-images handoff
 
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 12
 # The own checks run even when sign-off fails, and the target fails if either did.
 signoff: flow
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SCAN_DESIGN=$(FLOW_DIR)/6_final.odb \
 	  CHECK_PLACED_ODB=$(FLOW_DIR)/4_place.odb CHECK_CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) stage-digests || status=1; \
 	exit $$status
+
+# The machine and the sha256 of each stage's output, so that two builds can
+# be compared stage by stage.
+stage-digests:
+	scripts/stage_digests.sh $(FLOW_DIR) $(flow_reports)/stage_digests.txt
 
 # The release bars on the build that make signoff left, in a run of their
 # own: beside make signoff's sign-off run, run 17's release run read the RTL

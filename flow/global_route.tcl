@@ -1,6 +1,10 @@
 # Global route of harissa_idec on M2 to M7, congestion report and antenna check
 source flow/corners.tcl
 read_db $::env(INPUT_ODB)
+
+# mirroring of the clock tree stage's placement, first after read_db (cts.tcl)
+optimize_mirroring
+check_placement -verbose
 source $::env(PLATFORM_DIR)/setRC.tcl
 # wire RC fitted to run 11's extraction (runs/11)
 source flow/layer_rc.tcl
