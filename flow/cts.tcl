@@ -141,6 +141,7 @@ set net_span [expr {$::env(CLOCK_NET_SPAN_UM) * $dbu}]
 set group_span [expr {$::env(CLOCK_GROUP_SPAN_UM) * $dbu}]
 set leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)]
 set count 0
+set split_nets {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
@@ -186,6 +187,61 @@ foreach net [$block getNets] {
     puts "cts: [llength $group] flops of [$net getName] moved to $name"
     incr count
   }
+  lappend split_nets $net
+}
+
+# A branch buffer left driving only the new leaf buffers adds a level under
+# its flops. On the fabric clock, whose tree no later step centres, that
+# level alone put the 24 flops of the south stream registers 40 ps after the
+# clock's mean at SS in run 25, the latest of the domain, so there the new
+# buffers take the branch buffer's input and it goes. The core clock's trims
+# below are set on its tree as built and keep it.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+foreach net $split_nets {
+  if {[clock_port_of $net] ne "clk_fabric"} {
+    continue
+  }
+  set loads {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend loads $iterm
+    if {![string match far_clkbuf_* [[$iterm getInst] getName]]} {
+      incr others
+    }
+  }
+  if {$others} {
+    continue
+  }
+  set branch [[$net getFirstOutput] getInst]
+  set upstream [[$branch findITerm A] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  puts "cts: [$branch getName] removed, its [llength $loads] leaf buffers fed from [$upstream getName]"
+  odb::dbInst_destroy $branch
+  odb::dbNet_destroy $net
 }
 global_connect
 detailed_placement

@@ -291,9 +291,20 @@ def loads(net, depth=0):
     return count
 
 
+# Chain ends and starts come from the stream unit, whose ungated flops sit
+# by the stream ports. The other ungated core flops (the units' reset
+# copies, the tile store's request register) lie across the die, and as port
+# registers they could not share the clock tree's leaf groups (run 26).
+STREAM_UNIT = "u_stream/"
+
+
+def stream_flop(flop):
+    return (flop.getName().startswith(STREAM_UNIT)
+            and len(flop.findITerm("CLK").getNet().getBTerms()) > 0)
+
+
 def ungated(flop):
-    return (len(flop.findITerm("CLK").getNet().getBTerms()) > 0
-            and loads(flop.findITerm("QN").getNet()) <= SCAN_END_MAX_LOADS)
+    return stream_flop(flop) and loads(flop.findITerm("QN").getNet()) <= SCAN_END_MAX_LOADS
 
 
 ends = set()
@@ -321,7 +332,7 @@ for index in range(core_chain_count):
     chain = chains[index]
     x, y = centre(chain[0])
     pool = [f for other in chains[:core_chain_count] for f in other[:-1]
-            if len(f.findITerm("CLK").getNet().getBTerms()) > 0 and f.getName() not in starts]
+            if stream_flop(f) and f.getName() not in starts]
     if not pool:
         fail(f"chain {index} finds no ungated core flop to begin on")
     flop = min(pool, key=lambda f: abs(centre(f)[0] - x) + abs(centre(f)[1] - y))
