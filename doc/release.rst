@@ -67,6 +67,48 @@ clock nets over 40 um get leaf buffers (1d8272e,
 (``runs/19-release-alone.rst``). The RTL, the bench and the constraints are
 1.0's.
 
+Note: a clean rebuild of 1.1
+----------------------------
+
+A clean clone of 782b251 with an empty build folder, built with the
+README's command (``make signoff SIGNOFF_JOBS=12 HANDOFF_RUN=23
+FLOW_THREADS=14``) and then ``make release-check`` alone on a 15-core AMD
+EPYC (family 25, model 1, AVX2, no AVX-512) with 47 GB, gave SIGNOFF PASS
+from both (28 and 29 passed; 2 h 41 min and 37 min). Its netlist equalled
+run 23's (sha256 b1df3dd2...), and its figures parted from global route on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23
+     - Clean rebuild
+   * - global route: wire; setup at SS after repair
+     - 863,868 um; -16.1 ps
+     - 860,375 um; -16.4 ps
+   * - routed, before the ECO: setup at SS, hold at FF
+     - -33.2 ps, -1.1 ps
+     - -52.8 ps, -16.0 ps
+   * - first ECO pass: estimate; routed
+     - +13.2 ps; -6.2 ps
+     - +5.2 ps; -12.3 ps
+   * - final: setup at SS, hold at FF
+     - +8.9 ps, +3.4 ps
+     - +5.5 ps, +7.4 ps
+   * - port skew, core clock at SS
+     - 59.7 ps
+     - 62.45 ps against 62.5
+   * - fabric clock skew at SS (own check)
+     - 94.8 ps
+     - 118.2 ps, over the aim of 100
+
+The verdict of 1.1 held on that machine with 5.5 ps of setup and 0.05 ps of
+port skew to spare. Release 1.1 stays declared on 782b251. The builds parted
+at the placement stage's mirroring (``runs/26-tile-store-register-and-repeat.rst``),
+and the worst path of both ended at the tile store SRAM's write data behind a
+hold cell, through the loop filter's write select, which the one core reset
+register drove across the die. Both are changed after 1.1.
+
 After release 1.1
 -----------------
 

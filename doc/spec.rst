@@ -866,14 +866,21 @@ Closure margins
 ---------------
 
 Sign-off judges the final extraction against zero slack and its own limits.
-The figures of a run differ from machine to machine from the clock tree on,
+The figures of a run differed from machine to machine from the clock tree on,
 even at a fixed thread count (run 17 on a 15-core Intel Xeon and run 18 on a
 15-core AMD EPYC read -42.7 and -59.9 ps of setup at SS before the ECO), and
-each ECO pass's route moves the nets that the pass adds or changes away
-from the pass's estimate of them, so the flow closes each class with a
-margin that covers what its last step can move. Since 9ae40b3 an ECO
-pass's route keeps the wires of every net that the pass leaves alone; up
-to run 24 it drew every net anew (runs/24).
+two builds of one commit on one machine also parted: at the placement
+stage, where ``optimize_mirroring`` takes nets of equal wire length in the
+order of their addresses in memory, which the process's earlier commands
+decide (four cells mirrored differently, 1.6 mm of wire apart at global
+route; runs/26). Since 50d5975 the command runs first after ``read_db`` in
+the next stage, where it gave one result in every trial; the later stages
+repeated on equal input, up to global route (detailed route and the ECO
+were not tried twice). Each ECO pass's route also moves the nets that the
+pass adds or changes away from the pass's estimate of them, so the flow
+closes each class with a margin that covers what its last step can move.
+Since 9ae40b3 an ECO pass's route keeps the wires of every net that the
+pass leaves alone; up to run 24 it drew every net anew (runs/24).
 
 .. list-table::
    :header-rows: 1

@@ -347,3 +347,39 @@ the stage was not reached.
      - 1,819 after the tree, 1 at global route, 34 and 4 in the ECO passes
      - 324.5 to 482.8 (final)
      - 158.3 (final)
+   * - 26-tile-store-register-and-repeat (builds a, b)
+     - ea5a251, two clean checkouts side by side; 15-core AMD EPYC (family 25, model 1, no AVX-512), 7 flow threads each
+     - global route: equal to scan stitch, parted at placement (``optimize_mirroring``)
+     - -0.0118 and -0.0106 (global route, after repair)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - 1,820 and 1,819 after the tree
+     - -
+     - -
+   * - 26-tile-store-register-and-repeat (run 26)
+     - 9b63164 with 9223b28's scan stitch; same machine, 8 flow threads
+     - global route
+     - -0.0118 (after repair; -0.1101 before)
+     - -0.1906
+     - -0.0115 (FF)
+     - 0
+     - -
+     - 24,017 after the tree
+     - 1,339 after the tree, 233 at global route
+     - -
+     - -
+   * - 26-tile-store-register-and-repeat (trials 26c to 26e)
+     - run 26's placement with clock-tree port groups (not kept)
+     - clock tree (26c to global route: -0.0141 after repair, hold -0.0043 at FF)
+     - -0.0083 (26c, after the tree)
+     - -0.0257
+     - +0.0073 (FF)
+     - 0
+     - -
+     - 24,019 after the tree
+     - 1,345 after the tree, 318 at global route (26c)
+     - -
+     - -
