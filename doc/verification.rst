@@ -154,6 +154,49 @@ against 64, the other 11 tests passing. At LANES = 8 the alpha stream alone
 bounds the rate, since an MB's 256 alpha bytes arrive at 4 bytes per 2 ns
 fabric cycle, 102.4 core cycles.
 
+The tile store's request register (9b63164) moved every tile-store read
+one cycle later at its client. The benches were run again on it with
+``make bench-lanes`` and all pass at LANES 2 and 4; at LANES = 8 only
+``mode_bins`` fails, as before:
+
+.. list-table:: Cycles per MB at 9b63164, against 67e8c15
+   :header-rows: 1
+
+   * - LANES
+     - ``workload``
+     - ``mode_bins``
+   * - 2
+     - 219 (220)
+     - 226 (227)
+   * - 4
+     - 121 (123)
+     - 126 (126)
+   * - 8
+     - 108 (108)
+     - 120 (120)
+
+A first version in which the packer only waited the extra cycle for each
+word gave 127 on ``mode_bins`` at LANES = 4, over its budget of 128 less one,
+and 113 on the workload at LANES = 8. The packer therefore reads a packet's
+first word in its set-up cycle and the next group's first word with the
+group's second or third row. A version that read the second word in the
+header state released the MB buffer on every cycle that the header waited,
+and the bench's ``modes`` test caught it (a luma packet of MB (0, 1) with
+another MB's pixels).
+
+``tb/unit/tile`` checks the tile store cycle by cycle against a model of the
+specification (a write and a read of one word in adjacent cycles, by one and
+by two clients, all four clients at once, resets in mid-write, and a random
+run of 4,000 cycles on four seeds); a run that expects data one cycle after
+the grant fails with 1,261 errors, as it must. The filter frame bench and the
+packer's unit bench now expect data two cycles after the grant.
+
+Five unit bench scripts printed FAIL and still exited 0, so ``make unit``
+passed over a failing stream-interface bench while the reset copies were
+being written (the pixel port's ``tvalid`` then fell a cycle after the
+synchronised reset, and the bench saw old beats after a reset). They now
+exit non-zero (70d9979).
+
 Assertions in the RTL
 ---------------------
 
@@ -182,6 +225,12 @@ at a649676, in a copy of the RTL changed by hand:
    * - reconstruction's write select tied low at the tile store
      - filter frame bench
      - assertion in ``tile_store`` fails at 55 ns
+
+The loop filter's assertion that an early tile read never shares a cycle
+with a write (9b63164) was seen to fail in a copy of the RTL whose MB
+program had a read added right after the write of word 7: it fails on the
+eight frame bench cases at one pass (LANES 4 and 8) and cannot fire at two
+passes, where reads and writes share the second pass.
 
 The probe also showed that the reconstruction unit bench script prints
 nothing when the simulation stops on an assertion (its result is taken by a
