@@ -176,8 +176,8 @@ one cycle later at its client. The benches were run again on it with
      - 120 (120)
 
 A first version in which the packer only waited the extra cycle for each
-word gave 127 on ``mode_bins`` at LANES = 4, over its budget of 128 less one,
-and 113 on the workload at LANES = 8. The packer therefore reads a packet's
+word gave 129 on ``mode_bins`` at LANES = 4, over its budget of 128 (the
+test failed), and 113 on the workload at LANES = 8. The packer therefore reads a packet's
 first word in its set-up cycle and the next group's first word with the
 group's second or third row. A version that read the second word in the
 header state released the MB buffer on every cycle that the header waited,
