@@ -303,7 +303,7 @@ signoff: flow
 # The machine and the sha256 of each stage's output, so that two builds can
 # be compared stage by stage.
 stage-digests:
-	scripts/stage_digests.sh $(FLOW_DIR) $(flow_reports)/stage_digests.txt
+	FLOW_THREADS=$(FLOW_THREADS) scripts/stage_digests.sh $(FLOW_DIR) $(flow_reports)/stage_digests.txt
 
 # The release bars on the build that make signoff left, in a run of their
 # own: beside make signoff's sign-off run, run 17's release run read the RTL

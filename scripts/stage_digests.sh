@@ -4,7 +4,7 @@ set -uo pipefail
 
 flow_dir=${1:?flow folder}
 out=${2:?output file}
-threads=${FLOW_THREADS:-8}
+threads=${FLOW_THREADS:?FLOW_THREADS of the build}
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
@@ -15,7 +15,7 @@ number=$(sed -n 's/^model\s*: //p' /proc/cpuinfo | head -n 1)
 if grep -q -w avx512f /proc/cpuinfo; then avx512=yes; else avx512=no; fi
 {
   echo "machine: $model, family $family, model $number, AVX-512 $avx512, $(nproc) cores"
-  echo "flow threads: $threads"
+  echo "flow threads of the build: $threads"
 } > "$out"
 
 # netlist
