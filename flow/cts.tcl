@@ -147,8 +147,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
     continue
   }
+  # The builder's clock-net repair adds long-wire buffers (max_length*) on
+  # the trunk, and in run 27 the alpha FIFO's read-side flops hung on one
+  # of their nets, 73 um from it: 80.7 ps of clock-pin slew at TT and 68.3
+  # ps after the clock's mean at SS. Their nets count as well.
   set driver_inst [$driver getInst]
-  if {[[$driver_inst getMaster] getName] ni $::env(CTS_BUFFERS)} {
+  set master [[$driver_inst getMaster] getName]
+  if {$master ni $::env(CTS_BUFFERS) && ![string match max_length* [$driver_inst getName]]} {
     continue
   }
   set points [list [list $driver {*}[centre_of $driver_inst]]]

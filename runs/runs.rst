@@ -383,3 +383,15 @@ the stage was not reached.
      - 1,345 after the tree, 318 at global route (26c)
      - -
      - -
+   * - 27-release-attempt
+     - b48714f, clean checkout, ``make signoff`` at the defaults; 15-core AMD EPYC (family 25, model 1, no AVX-512), 14 flow threads
+     - ``make signoff``: SIGNOFF FAIL (clocks: port skew 68.3 ps at SS, clock-pin slew 80.7 ps at TT)
+     - +0.0241 (final; +0.0159 after the first ECO pass)
+     - 0
+     - +0.0100 (FF)
+     - 0
+     - 0
+     - 13,584 final
+     - 1,331 after the tree, 294 at global route, 118 and 7 in the ECO passes
+     - 286.6 to 473.1 (final)
+     - 186.5 (final)
