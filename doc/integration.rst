@@ -198,6 +198,8 @@ signed-off total of 51.3 mW, which is also the power behind the IR-drop
 figure above. It counts the SRAMs twice over (their models and the
 specified loads), so it is an upper bound; a budget that takes the
 specification's loads as the whole SRAM power would be 31.6 mW.
+Run 27 (b48714f, the registered tile store and the reset copies) gave 51.5
+mW: 16.2 mW of standard cells and the same 35.3 mW of SRAMs.
 
 Clocks
 ------

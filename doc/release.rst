@@ -122,6 +122,22 @@ flow threads), gave SIGNOFF PASS (28 passed) with +30.6 ps of setup at SS, +9.5 
 hold at FF and 46.7 ps of port skew; ``signoff run --release`` was not
 run on it.
 
+A release 1.2 was attempted on b48714f, which registers the tile store
+SRAM's inputs beside the macro, gives every unit its own reset register,
+runs ``optimize_mirroring`` first after ``read_db`` so that builds repeat,
+and removes the fabric clock's far-flop branch buffer. Run 27, ``make
+signoff HANDOFF_RUN=27`` at the Makefile's defaults (14 flow threads, 12
+sign-off jobs) from a clean checkout with an empty build folder on a
+15-core AMD EPYC (family 25, model 1, no AVX-512), gave **SIGNOFF FAIL** in
+2 h 25 min: 27 checks pass, and clocks fails on the core clock's port skew
+at SS (68.3 ps against 62.5) and on clock-pin slew at TT (80.7 ps against 60
+on two flops), both from a long-wire buffer of the clock tree builder's
+clock-net repair on the core clock's trunk. Setup read +24.1 ps at SS and
+hold +10.0 ps at FF; the first ECO pass closed setup after its route at
++15.9 ps. ``make release-check`` was not run. A second clean build beside it
+matched every stage's DEF to global route. Release 1.2 is not declared
+(``runs/27-release-attempt.rst``).
+
 What is delivered
 -----------------
 

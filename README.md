@@ -8,7 +8,7 @@ block, `harissa_idec`, on ASAP7 at 800 MHz with ten SRAM macros; the line
 buffers were rebanked onto pairs of 256x128 macros after the memory release
 withdrew the 256x256 shape (`doc/rebanking.rst`).
 
-![Routed layout of run 25 (9ae40b3): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
+![Routed layout of run 27 (b48714f): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
 
 **Release 1.0** is commit 2271c4e at LANES = 2 (`doc/release.rst`). Its
 figures come from run 17, a `make signoff` of that commit from a clean
@@ -20,32 +20,41 @@ checkout of that commit with an empty build folder, on a 15-core AMD EPYC
 machine with 47 GB, ran from synthesis to the own checks in one command in
 2 h 21 min and gave **SIGNOFF PASS** (28 passed); `make release-check`
 (`signoff run --release`, alone) on the same build then gave **SIGNOFF
-PASS** (29 passed) (`runs/23-release-1.1.rst`). Run 22 (37317f8, whose flow
-inputs differ from 782b251 only in a comment) had given SIGNOFF PASS from
-`make signoff` on a 15-core Intel Xeon (`runs/22-release-1.1-run.rst`).
+PASS** (29 passed) (`runs/23-release-1.1.rst`). A clean rebuild of 782b251
+on the same kind of machine also gave SIGNOFF PASS from both, with +5.5 ps
+of setup and 62.45 ps of port skew against 62.5 (`doc/release.rst`).
 
-**Since 1.1.** 9ae40b3 makes each ECO pass's route keep the wires of the
-nets that the pass leaves alone: the end of the pass's incremental global
-route had removed every wire in the block, and the extraction at the start
-of a pass had reordered them, so every ECO route up to run 24 drew the
-whole design again (`runs/24-eco-wires.rst`). Run 25, `make signoff` of
-9ae40b3 on run 24's route (the same flow inputs before the ECO, the same
-15-core AMD EPYC machine, 14 flow threads), gave SIGNOFF PASS (28 passed) with +30.6 ps
-of setup at SS, +9.5 ps of hold at FF and 46.7 ps of port skew against
-62.5; its second ECO pass, with 54 nets routed, lost nothing from its
-estimate to its route. The head differs from 9ae40b3 in records and
-comments only. Release 1.1 stays on 782b251 with run 23's figures, which
-the table below gives.
+**No release after 1.1.** The head's design changes the tile store and the
+resets, and the flow now repeats; its release run has not passed yet.
 
-**Status of run 23: signed off by `signoff` in both runs; the own clock
-tree check is open.** Setup (+8.9 ps at SS), hold (+3.4 ps at FF), port
-skew (59.7 ps against 62.5), clock-pin slew (36.6 ps against 60), DRC, LVS,
-equivalence and the RTL comparison pass; these end margins are thin on this
-machine (What is open). Of the own checks, five pass and the clock tree
-check fails on its aims (332.2 to 480.5 ps of insertion and 148.3 ps of
-skew at SS, against 450 and 100), so the block is not signed off on the
-project's own checks; that item and the rate at LANES = 8 are listed in
-`signoff/pending` with their causes.
+- 9b63164 registers the tile store SRAM's inputs beside the macro and gives
+  every unit its own reset register, so that no SRAM's write data depends
+  on reset (RTL freeze, below; `doc/design_review.rst`, R18 to R24). At
+  global route its write-data pins went from +3.8 to +802.2 ps of setup at
+  SS and from 196 hold cells in front of them to none (run 26,
+  `runs/26-tile-store-register-and-repeat.rst`).
+- Two clean builds of one commit had parted at the placement stage's
+  `optimize_mirroring`, which orders nets by their addresses in memory;
+  since 50d5975 it runs first after `read_db`, and two clean builds of
+  b48714f side by side at 14 threads matched every stage's DEF to global
+  route (run 27b).
+- The fabric clock's far-flop branch buffer goes (b48714f): its skew read
+  73.6 ps at SS in run 27, where a rebuild of 1.1 read 118.2.
+- Run 27, `make signoff HANDOFF_RUN=27` at the Makefile's defaults (14 flow
+  threads, 12 sign-off jobs) from a clean checkout of b48714f on the 15-core
+  AMD EPYC, gave **SIGNOFF FAIL**: 27 checks pass, and clocks fails on the
+  core clock's port skew (68.3 ps at SS against 62.5) and on clock-pin slew
+  at TT (80.7 ps against 60 on two flops), both from a long-wire buffer that
+  the clock tree builder put on the core clock's trunk
+  (`runs/27-release-attempt.rst`). Setup is +24.1 ps at SS and hold +10.0
+  ps at FF. `make release-check` was not run. The three items stand in
+  `signoff/pending`; the table below gives run 27's figures.
+
+**Status of the head: not signed off.** Sign-off fails on clocks (run 27),
+and of the own checks five pass and the clock tree check fails on its aims
+for the core clock (286.6 to 473.1 ps of insertion and 186.5 ps of skew at
+SS, against 450 and 100). These, the rate at lane counts other than 2 and
+4, and the items below stand in `signoff/pending` with their causes.
 
 **What changed since 1.0.** Each ECO pass first routes again the nets
 whose guides miss a pin and runs pin access before its own route ends, so
@@ -81,37 +90,38 @@ on every machine. Release 1.0 stays declared as it was, with this note.
 
 ## Targets and measured results
 
-Figures from run 23's `make signoff` of 782b251 unless a row says
-otherwise.
+Figures from run 27's `make signoff` of b48714f unless a row says
+otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model; the model matches dwebp byte for byte on 33 images and gives the expected error or warning on 14 error and short-partition frames | sign-off bench, run 23; `make model-check` at 1208029 |
-| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 440 (220 x 2) on the workload; 454 (227 x 2) on 119 mode bins per MB | sign-off bench, run 23; `make bench-lanes LANES=2` at a649676 |
-| Throughput at LANES = 4 | at most 512 | 492 (123 x 4) on the workload; 504 (126 x 4) on 119 mode bins per MB; all 12 bench tests pass | `make bench-lanes4` at 67e8c15 (the RTL of 37317f8) |
-| Throughput at LANES = 8 | at most 512 | 864 (108 x 8) on the workload; 120 cycles for 119 mode bins per MB, so `mode_bins` fails; a listed miss, since an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha stream at 500 MHz | `make bench-lanes8` at 67e8c15 |
-| Setup at SS | no violation | +8.9 ps (met; +24.3 ps in run 22, +9.4 ps in run 17); the worst path ends at the tile store SRAM's `wd_in[50]` through an ECO hold cell (`runs/23-worst-paths.txt`) | sign-off slack |
-| Hold at SS, TT and FF | no violation | +24.8 ps at SS, +15.1 ps at TT, +3.4 ps at FF (met; +7.85 ps at FF in run 22) | sign-off slack; final stage |
+| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model; the model matches dwebp byte for byte on 33 images and gives the expected error or warning on 14 error and short-partition frames | sign-off bench, run 27; `make model-check` at 1208029 |
+| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 438 (219 x 2) on the workload; 452 (226 x 2) on 119 mode bins per MB | sign-off bench, run 27; `make bench-lanes LANES=2` at 9b63164 |
+| Throughput at LANES = 4 | at most 512 | 484 (121 x 4) on the workload; 504 (126 x 4) on 119 mode bins per MB; all 12 bench tests pass | `make bench-lanes LANES=4` at 9b63164 |
+| Throughput at LANES = 8 | at most 512 | 864 (108 x 8) on the workload; 120 cycles for 119 mode bins per MB, so `mode_bins` fails; a listed miss, since an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha stream at 500 MHz | `make bench-lanes LANES=8` at 9b63164 |
+| Throughput at LANES = 3, 5, 6, 7 | at most 512 | 606 (202 x 3), 540, 648 and 756 (108 x 5, 6, 7) on the workload; listed misses | `make bench-lanes` at 9b63164 |
+| Setup at SS | no violation | +24.1 ps (met); the worst path is the mode parser's loop, `u_parser/u_mode_parser.sub_block[2]` to `u_parser/mode_prob[0]` (`runs/27-worst-paths.txt`) | sign-off slack |
+| Hold at SS, TT and FF | no violation | +18.6 ps at SS, +16.2 ps at TT, +10.0 ps at FF (met) | sign-off slack |
 | Slew and capacitance | Liberty's and the SDC's | no violation (13 of 13 items) | sign-off electrical |
-| Clock-pin slew at TT | at most 60 ps | 36.6 ps at worst (met; 48.9 ps in run 22) | sign-off clocks |
-| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 59.7 ps after the mean at SS, 54.7 at TT, 50.5 at FF, against 62.5, 0 of 30 over (met; 45.8 ps at SS in run 22); fabric clock 43.9 ps against 100 | sign-off clocks |
-| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | 332.2 to 480.5 ps, skew 148.3 ps at SS, 103.3 ps at FF (a listed miss; 320.6 to 482.6 and 162.0 in run 22); 2,301 hold buffers inserted (1,789 after the tree, 394 at global route, 102 and 16 in the two ECO passes), under the aim | own check and the stages' logs |
-| Global route overflow, M2 to M7 | none | 0 (863,868 um of wire) | run 23 |
-| Detailed route | no violation | 0 at the route (15.6 minutes on 14 threads) and 0 after each ECO pass's route (15.6 and 15.8 minutes) | run 23; sign-off routing |
+| Clock-pin slew at TT | at most 60 ps | 80.7 ps at `u_stream/alpha_empty`, 2 of 16,390 pins over (not met; listed) | sign-off clocks |
+| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 68.3 ps after the mean at SS, 6 of 30 over (not met; listed), 61.2 at TT, 57.1 at FF; fabric clock 18.7 ps against 100 | sign-off clocks |
+| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | core clock 286.6 to 473.1 ps, skew 186.5 ps at SS, 116.6 ps at FF (a listed miss); fabric clock 73.6 ps at SS (met); 1,750 hold buffers (1,331 after the tree, 294 at global route, 118 and 7 in the ECO passes) | own check and the stages' logs |
+| Global route overflow, M2 to M7 | none | 0 (857,490 um of wire) | run 27 |
+| Detailed route | no violation | 0 at the route and after each ECO pass's route | run 27; sign-off routing |
 | DRC, LVS | sign-off's | pass (the kit has no LVS deck, so metal and vias are traced to the cells' pins) | sign-off drc and lvs |
-| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,130 of 16,201 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
+| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,404 of 16,475 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
 | Equivalence, crossings, structure, gate-level simulation | sign-off's | pass | sign-off |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
-| Power | reported | 51.3 mW on the workload at TT: 16.0 mW of standard cells, 19.7 mW from the SRAMs' Liberty models and 15.6 mW of the specification's SRAM loads, which sign-off adds to each macro (its `macro_power_mw` of 35.3 mW is those two together); budget 51.3 mW (`doc/integration.rst`) | sign-off power, run 25 (run 23: 51.3 mW) |
-| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 85,626 at synthesis and 87,459 placed (+2.9%, own check met) | own check; sign-off figures |
-| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.2% of the core less macros after routing, with buffers | sign-off figures |
+| Power | reported | 51.5 mW on the workload at TT: 16.2 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 51.5 mW (`doc/integration.rst`) | sign-off power |
+| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 86,381 at synthesis and 88,729 placed (+4.4%, own check met) | own check; sign-off figures |
+| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.5% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
-| SLVT share | at most 28% of cells | 8.3% at synthesis | run 17 (the same synthesis inputs) |
-| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +281.4 ps at SS on the line-buffer paths (`make line-buffer-slack`, run 17's final database; not run on runs 22 and 23) | own check; run 17 |
-| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (975 to 1,065 flops) | own checks |
+| SLVT share | at most 28% of cells | 8.1% at synthesis | run 26 (the same synthesis inputs) |
+| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +281.4 ps at SS on the line-buffer paths (`make line-buffer-slack`, run 17's final database; not run since) | own check; run 17 |
+| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (993 to 1,068 flops) | own checks |
 | Withdrawn 256x256 shape | no instance | none in 20 inputs: netlists, databases, the run-time platform | own check |
-| Mutants | sign-off's bars | pass: 30 of 30 caught over all modules, 18 of 20 in control logic (90%, bar 70%); the two survivors (93, 100, as in runs 15 and 17) change no port and fail the clock-gate checks of `tb/unit/gating` | sign-off mutants |
-| Coverage | 90% of lines and branches | 96.9% of lines, 95.3% of branches | sign-off coverage |
+| Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 17 of 20 in control logic (85%, bar 70%); survivors 93 and 100 as before, and 90 (the pixel egress's reset of its open-packet flag), which no test catches yet | sign-off mutants |
+| Coverage | 90% of lines and branches | 97.0% of lines, 95.3% of branches | sign-off coverage |
 
 ## RTL freeze
 
@@ -148,46 +158,64 @@ with its reason:
 
 ## What is open
 
-- End margins. Release 1.1's run 23 closed with +8.9 ps of setup at SS,
-  +3.4 ps of hold at FF and 59.7 ps of port skew against 62.5, within the
-  spread seen between machines: its second ECO pass lost 21.6 ps of setup
-  and 6.6 ps of hold from its estimate to its route, which drew every net
-  anew (`runs/23-release-1.1.rst`). Since 9ae40b3 the ECO's route keeps the
-  untouched nets' wires, and run 25 closed with +30.6 ps of setup and
-  +9.5 ps of hold, its second pass ending where its estimate ended
-  (`runs/24-eco-wires.rst`). Open: that has been shown on one route only
-  (run 24's), not from a clean checkout of 9ae40b3 or on another machine;
-  port skew comes from the clock tree and moves with it (45.8 ps in runs
-  22 and 24, 46.7 ps in run 25, 59.7 ps in run 23); and the first pass still loses about 30
-  ps at the tile store's write-data pins (next item), so two passes are
-  needed.
-- Clock tree. Insertion and skew stay over the aims of 450 and 100 ps (own
-  check): 332.2 to 480.5 ps and 148.3 ps at SS in run 23 (run 22: 320.6 to
-  482.6 ps, 162.0 ps; run 17: 313.5 to 493.8 ps, 180.3 ps). The fourth and last attempt
+- Port skew and clock-pin slew (sign-off clocks, run 27). The clock tree
+  builder's clock-net repair put a long-wire buffer on the core clock's
+  trunk that drives two flops and a leaf buffer over 73 um; the flops read
+  80.7 ps of clock-pin slew at TT, and the leaf's alpha FIFO read pointers,
+  which end scan chains and so are port registers, arrive 68.3 ps after the
+  clock's mean at SS. After run 27 the far-flop rule also splits such nets
+  (a clock-tree-stage trial took the two flops from 119.0 and 87.9 ps of
+  slew to 18.9 and 16.5 ps on placement parasitics, and 60 ps later); the
+  late leaf branch is not treated yet. A port-register group whose
+  arrival is set to the clock's mean by construction was tried in the clock
+  tree stage (runs/26, trials 26c to 26e, and once on run 27's placement):
+  it took run 24's port registers from 50.2 to 18.4 ps of the mean, but on
+  the new design its centring rounds swung between a buffer up and a delay
+  buffer and ended 81.8 to 110.6 ps out, so it is not in the flow. Port skew
+  therefore still follows the tree (45.8 to 62.45 ps on the old design,
+  68.3 ps in run 27).
+- Setup margin. Run 27 closed with +24.1 ps at SS, under the +25 ps aim for
+  a release. Its first ECO pass closed setup after its route (+15.9 ps, no
+  violation, and no net in front of an SRAM pin), losing 14.2 ps from its
+  estimate on the token decoder's dequantiser multiplier; the second pass,
+  which a fanout violation of two clock buffers started, ended at +23.8 ps
+  in the flow from +30.1 on its estimate.
+- The probability store's inputs. On run 27's final extraction a hold cell
+  sits on a path with under 100 ps of setup slack only at `u_prob_lo`'s
+  write data (+80.5 ps); its addresses read +33.4 ps. These are the set
+  reads in front of the bin loop, which the architecture fixes, so they
+  were not registered.
+- Mutant 90 survives: the pixel egress's reset of its open-packet flag.
+  A case that would catch it needs a core reset after a fabric reset in
+  mid-packet and before the next pixel beat; not written yet.
+- Clock tree. Insertion and skew stay over the aims of 450 and 100 ps for
+  the core clock (own check): 286.6 to 473.1 ps and 186.5 ps at SS in run
+  27 (run 23: 332.2 to 480.5 ps, 148.3 ps). The fourth and last attempt
   (1d8272e) centres each clock gate's flops on the clock's mean
   (`runs/21-gate-group-trim.rst`). The check reads the earliest sink's
   early arrival against the latest sink's late arrival under the SDC's
   0.95/1.05 derates, which alone take about 45 ps of the 100 ps aim. No
-  further attempt is made.
-- LANES = 8 misses its rate. The alpha stream alone needs 102.4 core cycles
-  per MB, so 64 is out of reach of the interface, and the bench's
-  `mode_bins` test fails at 120 cycles. The other lane counts that the
-  requirements accept were benched for the first time at 9b63164 (`make
-  bench-lanes`, workload and `mode_bins` only): LANES = 3 gives 202 cycles
-  per MB on both (606 against 512; the loop filter runs two passes at three
-  lanes), and LANES = 5, 6 and 7 give 108 on the workload (540, 648 and 756)
-  and 120 on 119 mode bins, for the same alpha-stream reason. Only LANES = 2
-  (as built) and 4 meet the rate. These misses are older than 9b63164, which
-  did not change them.
-- The ECO's estimate of the nets that it adds at the tile store SRAM's
-  write-data pins. Run 22's and run 24's first passes lost 33.3 ps of setup
-  from their estimate to their route there, more than the 30 ps margin,
-  and run 25's, with the untouched nets' wires kept, lost 29.5 ps; the
-  second pass closes it. The pass's own estimate gives the new hold cells'
-  nets 3.0 to 4.0 fF of wire, where the route's extraction reads 3.5 to
-  5.7 fF (`runs/24-eco-wires.rst`; runs/22 had asked whether the estimate
-  held any wire). Run 23's worst setup path ended the same way, at
-  `wd_in[50]` behind a 203 ps hold cell. Not changed yet.
+  further attempt is made on it. The fabric clock meets its aim since
+  b48714f (73.6 ps).
+- Lane counts other than 2 and 4 miss the rate. At LANES = 8 the alpha
+  stream alone needs 102.4 core cycles per MB, so 64 is out of reach of the
+  interface, and the bench's `mode_bins` test fails at 120 cycles. The
+  other lane counts that the requirements accept were benched for the first
+  time at 9b63164 (`make bench-lanes`, workload and `mode_bins` only):
+  LANES = 3 gives 202 cycles per MB on both (606 against 512; the loop
+  filter runs two passes at three lanes), and LANES = 5, 6 and 7 give 108
+  on the workload (540, 648 and 756) and 120 on 119 mode bins, for the same
+  alpha-stream reason. These misses are older than 9b63164, which did not
+  change them.
+- Repeatability beyond global route. Two builds matched every stage to
+  global route (run 27b); the detailed route and the ECO were not run twice.
+  Not run on the head's design: `make line-buffer-slack`, `make
+  release-check`.
+
+Closed after release 1.1: the tile store's write data behind hold cells on
+the worst path (9b63164; 0 hold cells in front of its pins and +787.3 ps
+at SS in run 27), builds that parted at the placement stage (50d5975), and
+the fabric clock's skew (b48714f).
 
 Closed in run 22: clock-pin slew at TT (59.4 ps against 60 in run 17; 48.9
 ps in run 22), by the ECO's move of a leaf clock buffer whose flops read
@@ -241,10 +269,11 @@ and Debian's `webp` package (cwebp and dwebp) for the test images.
 | `make place` | the flow through placement |
 | `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation; `ECO2=always` forces it), GDS |
 | `make handoff HANDOFF_RUN=NN` | the hand-off views from the final database (`doc/integration.rst`) |
-| `make signoff` | the whole flow, then `signoff run` on every check and `make own-checks` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks; run 23 took 2 h 21 min on a 15-core AMD EPYC at 14 flow threads and `SIGNOFF_JOBS=12`) |
+| `make signoff` | the whole flow, then `signoff run` on every check, `make own-checks` and `make stage-digests` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks; run 23 took 2 h 21 min on a 15-core AMD EPYC at 14 flow threads and `SIGNOFF_JOBS=12`, and run 27 2 h 25 min at the defaults, which are now those: 14 flow threads and 12 sign-off jobs) |
 | `make release-check` | `signoff run --release` on the build that `make signoff` left, into `build/signoff/release`; run it on its own, not beside another sign-off run |
 | `make own-checks` | the project's own sign-off scripts |
 | `make line-buffer-slack` | setup slack at SS of the line-buffer paths on the final database |
+| `make stage-digests` | the machine (processor model, family, model, AVX-512) and the sha256 of the netlist and of a DEF written from each stage's database, into `build/flow/reports/stage_digests.txt`; `make signoff` runs it at its end |
 
 ## Layout of the repository
 
