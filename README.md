@@ -117,7 +117,7 @@ otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 | Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.5% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
 | SLVT share | at most 28% of cells | 8.1% at synthesis | run 26 (the same synthesis inputs) |
-| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +281.4 ps at SS on the line-buffer paths (`make line-buffer-slack`, run 17's final database; not run since) | own check; run 17 |
+| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +303.0 ps at SS on the line-buffer paths (`make line-buffer-slack` on run 27's final database; +281.4 ps in run 17) | own check; run 27 |
 | Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (993 to 1,068 flops) | own checks |
 | Withdrawn 256x256 shape | no instance | none in 20 inputs: netlists, databases, the run-time platform | own check |
 | Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 17 of 20 in control logic (85%, bar 70%); survivors 93 and 100 as before, and 90 (the pixel egress's reset of its open-packet flag), which no test catches yet | sign-off mutants |
@@ -209,8 +209,7 @@ with its reason:
   change them.
 - Repeatability beyond global route. Two builds matched every stage to
   global route (run 27b); the detailed route and the ECO were not run twice.
-  Not run on the head's design: `make line-buffer-slack`, `make
-  release-check`.
+  Not run on the head's design: `make release-check`.
 
 Closed after release 1.1: the tile store's write data behind hold cells on
 the worst path (9b63164; 0 hold cells in front of its pins and +787.3 ps
