@@ -157,7 +157,7 @@ front of its pins (chain) or anywhere in its fan-in (cone):
 
 ``make line-buffer-slack`` on the final database: worst +303.0 ps at SS on
 the line-buffer paths (``u_filter/lb_write_pair`` to
-``u_lb_y.u_hi`` ``wd_in[38]``; +281.4 ps in run 17).
+``u_lb_c.u_hi`` ``wd_in[121]``; +281.4 ps in run 17).
 
 Only ``u_prob_lo``'s write data has a hold cell on a path with under 100 ps
 of setup slack (+80.5 ps). The probability store's inputs were not
