@@ -46,6 +46,40 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER_UM) \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
+# The builder's clock-net repair puts long-wire buffers (max_length*) on
+# the trunk where the net runs long, not where their loads are. In run 27
+# one at (126, 114) um drove two leaf buffers and two flops as far as
+# (154, 20) um: the flops read 80.7 ps of clock-pin slew at TT and the
+# leaf's port registers 68.3 ps after the clock's mean at SS. Each one moves
+# to the centre of its loads.
+foreach inst [$block getInsts] {
+  if {![string match max_length* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads == 0} {
+    continue
+  }
+  $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+  $inst setPlacementStatus PLACED
+  puts "cts: [$inst getName] moved to the centre of its $loads loads"
+}
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the
 # net that feeds the nearest leaf buffer of its own branch, so it is clocked
 # at the depth of the flops around it. A leaf buffer is one that drives
@@ -147,13 +181,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
     continue
   }
-  # The builder's clock-net repair adds long-wire buffers (max_length*) on
-  # the trunk, and in run 27 the alpha FIFO's read-side flops hung on one
-  # of their nets, 73 um from it: 80.7 ps of clock-pin slew at TT and 68.3
-  # ps after the clock's mean at SS. Their nets count as well.
   set driver_inst [$driver getInst]
-  set master [[$driver_inst getMaster] getName]
-  if {$master ni $::env(CTS_BUFFERS) && ![string match max_length* [$driver_inst getName]]} {
+  if {[[$driver_inst getMaster] getName] ni $::env(CTS_BUFFERS)} {
     continue
   }
   set points [list [list $driver {*}[centre_of $driver_inst]]]

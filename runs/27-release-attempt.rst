@@ -63,15 +63,33 @@ reading). The far-flop rule of ``flow/cts.tcl`` splits only nets driven by
 the tree's own buffers, and the register tree's trim centres the tree as a
 whole, so neither saw this branch.
 
-After run 27 the far-flop rule also takes the long-wire buffers' nets. In a
-trial of the clock tree stage alone on run 27's placement (8 threads) it
-moved the two flops to leaf buffers of their own (``far_clkbuf_76`` and
-``_77``): at SS on placement parasitics ``u_stream/alpha_empty`` went from
-119.0 to 18.9 ps of clock-pin slew and from 415.8 to 481.9 ps of arrival,
-``rst_recon`` from 87.9 to 16.5 ps and from 404.1 to 460.0 ps; setup and
-hold after the stage were unchanged (-1.3 ps at SS, +9.7 ps at FF) with
-1,318 hold buffers against 1,331. The late leaf branch, and with it the
-port skew, is not changed by it, and no route was run with it.
+Two changes were tried after run 27, each in the clock tree stage alone on
+run 27's placement, with the port registers and the two flops read at SS
+on placement parasitics (run 27's own tree read the same way: port
+registers up to +69.6 ps from the mean, ``alpha_empty`` 119.0 ps of slew,
+``rst_recon`` 87.9 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Port registers, worst
+     - Clock-pin slew (``alpha_empty``, ``rst_recon``)
+     - Setup at SS, hold buffers after the stage
+   * - the far-flop rule also splits the long-wire buffers' nets
+     - +89.1 ps
+     - 18.9, 16.5 ps
+     - -1.3 ps, 1,318
+   * - each long-wire buffer moves to the centre of its loads
+     - +60.1 ps
+     - 38.9, 37.0 ps
+     - -12.3 ps, 1,337
+
+The first put the two flops one buffer later and, through the trims after
+it, the alpha FIFO's pointers 20 ps later still, so it was not kept. The
+second is in ``flow/cts.tcl`` since this record; it was not routed, and it
+leaves the alpha FIFO's pointers about 60 ps after the mean, above the 50
+ps aim.
 
 Stage by stage
 --------------

@@ -163,10 +163,11 @@ with its reason:
   trunk that drives two flops and a leaf buffer over 73 um; the flops read
   80.7 ps of clock-pin slew at TT, and the leaf's alpha FIFO read pointers,
   which end scan chains and so are port registers, arrive 68.3 ps after the
-  clock's mean at SS. After run 27 the far-flop rule also splits such nets
-  (a clock-tree-stage trial took the two flops from 119.0 and 87.9 ps of
-  slew to 18.9 and 16.5 ps on placement parasitics, and 60 ps later); the
-  late leaf branch is not treated yet. A port-register group whose
+  clock's mean at SS. After run 27 each such buffer moves to the centre of
+  its loads; a clock-tree-stage trial on run 27's placement took the two
+  flops from 119.0 and 87.9 ps of slew to 38.9 and 37.0 ps and the port
+  registers from +69.6 to +60.1 ps of the mean on placement parasitics, not
+  routed (runs/27). A port-register group whose
   arrival is set to the clock's mean by construction was tried in the clock
   tree stage (runs/26, trials 26c to 26e, and once on run 27's placement):
   it took run 24's port registers from 50.2 to 18.4 ps of the mean, but on
