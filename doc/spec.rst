@@ -903,7 +903,10 @@ pass leaves alone; up to run 24 it drew every net anew (runs/24).
        lost 29.5 ps there, where the pass's estimate gave the new hold
        cells' nets 3.0 to 4.0 fF of wire and the route 3.5 to 5.7, and the
        second pass, with 54 nets routed, lost none (+30.4 ps on its
-       estimate and after its route) (runs/24)
+       estimate and after its route) (runs/24). With the tile store's inputs on
+       flops (run 27) no ECO net drives an SRAM pin; the first pass lost
+       14.2 ps (+30.1 to +15.9 ps) on the token decoder's dequantiser and
+       the second 6.3 ps (+30.1 to +23.8 ps) on 46 routed nets (runs/27)
    * - hold at TT and FF
      - the ECO repairs to +10 ps on its own estimate
      - hold lost 3.2 ps (run 17), 5.0 ps (run 18) and 6.6 ps (run 23's
