@@ -88,8 +88,8 @@ registers up to +69.6 ps from the mean, ``alpha_empty`` 119.0 ps of slew,
 The first put the two flops one buffer later and, through the trims after
 it, the alpha FIFO's pointers 20 ps later still, so it was not kept. The
 second is in ``flow/cts.tcl`` since 839eb4d. Taken on to global route (14
-threads), it read -13.6 ps of setup at SS (TNS -117.6 ns) and +3.7 ps of
-hold at FF after the repair, against run 27's -24.1 ps (TNS -393.1 ns) and
+threads), it read -13.6 ps of setup at SS (TNS -117.6 ps) and +3.7 ps of
+hold at FF after the repair, against run 27's -24.1 ps (TNS -393.1 ps) and
 -0.9 ps, with the port registers still +60.1 ps from the mean on placement
 parasitics (+69.6 ps in run 27 read the same way). It was not routed, and
 it leaves the alpha FIFO's pointers about 60 ps after the mean, above the
