@@ -342,9 +342,13 @@ Own checks
 The checks that sign-off does not make are scripts under ``scripts/``, run by
 ``make own-checks``: a four-state reset simulation of the netlist in Icarus,
 a scan shift through every chain, the placed cell count against the planned
-85,000 (within 10%), the absence of the withdrawn 256x256 shape, clock-tree skew and
-insertion, and the line-buffer latency from the loop filter's unit bench.
-Each was seen to fail on a bad input.
+85,000 (within 10%), the SLVT share of the final netlist's cells (at most
+28%, ``flow/vt_share.py``), the absence of the withdrawn 256x256 shape,
+clock-tree skew and insertion, and the line-buffer latency from the loop
+filter's unit bench. Each was seen to fail on a bad input. The SLVT check
+fails on a netlist of one SLVT and one RVT cell (50%) and on one with no kit
+cell. Synthesis runs the same script on its netlist, and a share over the
+limit stops the flow there.
 
 The scan shift check simulates the netlist with the kit's cell models, which
 carry no delays, while the netlist's clock tree is made of buffers. Without

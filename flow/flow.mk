@@ -76,7 +76,7 @@ $(FLOW_DIR)/1_synth.v: $(flow_stamps)/synth
 	@mkdir -p $(flow_logs) $(flow_reports)
 	TMPDIR=/tmp NETLIST=$@ REPORTS_DIR=$(flow_reports) \
 	  yosys -c flow/synth.tcl -l $(flow_logs)/1_synth.log > /dev/null
-	python3 flow/vt_share.py $@ $(SLVT_MAX_PCT) | tee $(flow_reports)/synth_vt.txt
+	set -o pipefail; python3 flow/vt_share.py $@ $(SLVT_MAX_PCT) | tee $(flow_reports)/synth_vt.txt
 
 # floorplan: outline, macros, pins and taps
 floorplan: $(FLOW_DIR)/2_floorplan.odb

@@ -8,7 +8,7 @@ CHECK_SETTINGS ?= flow/settings.mk
 CHECK_LINE_BUFFER_BENCH ?= tb/unit/filter/run_frame.sh
 
 check_openroad := openroad -python -no_splash -threads 2 -exit
-own_checks := check-fourstate check-scan-shift check-cells check-withdrawn check-clock-tree check-line-buffer-latency
+own_checks := check-fourstate check-scan-shift check-cells check-vt check-withdrawn check-clock-tree check-line-buffer-latency
 
 .PHONY: own-checks $(own_checks)
 
@@ -23,6 +23,10 @@ check-scan-shift:
 # placed cells against the planned size
 check-cells:
 	$(check_openroad) scripts/check_cells.py $(CHECK_PLACED_ODB)
+
+# SLVT share of the netlist's cells
+check-vt:
+	python3 flow/vt_share.py $(CHECK_NETLIST) $(SLVT_MAX_PCT)
 
 # no withdrawn SRAM shape anywhere
 check-withdrawn:
