@@ -261,7 +261,8 @@ comes. After an error, the frame done status waits for the frame's alpha
 ``tlast`` only if that ``tlast`` has not yet been taken. The alpha unfilter
 reads ahead by up to two MBs, so a frame that fails near its end may have
 taken its whole plane already, and frame done then follows without waiting.
-An early ``tlast`` (error 4) ends the plane as well.
+An early ``tlast`` (error 4) ends the plane as well. The alpha packets of
+the MBs after it carry 0.
 
 Pixel stream packets
 --------------------
@@ -355,7 +356,10 @@ packet that would hold no row is not sent at all.
    * -
      -
      - [95:64]
-     - core cycles from the configuration packet to frame done
+     - core cycles from the cycle after the engine reads the configuration
+       from its input FIFO to the cycle in which it forms frame done. The
+       FIFO crossings at both ends and any wait at the pixel port are not
+       counted.
    * - 0x22
      - capability
      - [15:8]
@@ -402,6 +406,9 @@ however far ahead the engine itself fetches. A frame shorter than the
      - alpha framing: ``tlast`` before the end of the alpha plane, or missing
        at its end
 
+The colour space and clamping type bits are ignored: every frame is decoded
+as colour space 0, with clamping.
+
 Order of the pixel stream
 -------------------------
 
@@ -441,7 +448,9 @@ one-cycle pulse clears both sides. Beats that are inside the FIFOs when a
 core reset arrives are lost, and so are the few input beats taken in the two
 or three fabric cycles before the fabric side learns of the reset; a frame in
 progress is lost anyway. If a second reset arrives while the engine is still
-clearing after a first one, the reset status reports both. The abort beat is
+clearing after a first one, the reset status reports both. A reset status
+that has not left the pixel port when another reset arrives is lost, and
+the next one reports only the resets after it. The abort beat is
 exactly ``tuser`` = 0b1000, ``tkeep`` = 0, ``tdata`` = 0 and ``tlast`` = 1.
 
 Host obligations
@@ -461,6 +470,8 @@ Host obligations
   behind pixel packets that the host has not yet taken.
 * Send each frame's whole alpha plane, with ``tlast`` on its last beat, when
   the configuration says that alpha is present, also after an error.
+* A frame's alpha plane must not start before its configuration packet has
+  been taken.
 
 Requests that meet
 ------------------
@@ -498,8 +509,9 @@ Requests that meet
      - Answered at the next packet boundary; the frame goes on.
    * - A core reset while a pixel packet is open
      - A beat already presented stays until taken. The packet is then closed
-       by one abort beat (``tuser`` bit 3, ``tlast``, ``tkeep`` = 0). The
-       reset status follows once the core is out of reset.
+       by one abort beat (``tuser`` bit 3, ``tlast``, ``tkeep`` = 0). If
+       that beat has ``tlast``, it closes the packet and no abort beat
+       follows. The reset status follows once the core is out of reset.
    * - A core reset while a compressed or alpha packet is open
      - ``tready`` is low during the reset. When the core leaves reset, the
        rest of the open packet is taken and dropped.
