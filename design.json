@@ -103,7 +103,10 @@
    "+test=core_reset",
    "+test=fabric_reset",
    "+test=late_answer",
-   "+test=backpressure"
+   "+test=backpressure",
+   "+test=tall",
+   "+test=first_warning",
+   "+test=one_byte"
   ]
  },
  "spec": "doc/spec.rst",

@@ -237,6 +237,22 @@ SHORT_PARTITION_CASES = [
     ('used1_32x32', 'mixed', 32, 32, 42, '-q 60', 2, 1, 1, 1),
     ('mid0_32x64', 'mixed', 32, 64, 43, '-q 60', 4, 1, 0, 1),
     ('skiprow0_64x32', 'sparse', 64, 32, 44, '-q 0 -m 2', 2, 1, 0, 1),
+    ('rows1_16x96', 'mixed', 16, 96, 45, '-q 60', 2, 1, 1, 1),
+    ('rows1_16x160', 'mixed', 16, 160, 46, '-q 60', 4, 1, 1, 1),
+    ('last1_16x128', 'mixed', 16, 128, 47, '-q 60', 4, 3, 1, 1),
+]
+
+# the tallest image the header can carry, listed after the short partitions
+TALL_CASE = ('tall_16x16383', 'flat', 16, 16383, 48, '-q 75')
+
+# first partition size in the frame tag changed, with every byte left in place,
+# so the rest of the old first partition becomes token data: name, source,
+# size, error, warning
+FIRST_SIZE_CASES = [
+    ('first3_16x16', 'flat_16x16', 3, 0, 1),
+    ('first1_32x32', 'gradient_32x32_q5', 1, 0, 1),
+    ('first1_48x32', 'noise_48x32_q20', 1, 0, 1),
+    ('first0_16x16', 'flat_16x16', 0, 0, 1),
 ]
 
 
@@ -445,6 +461,16 @@ def cut_partition(frame, count, index, keep):
     return bytes(out)
 
 
+def set_first_size(data, size):
+    frame, alpha_chunk = read_webp(data)
+    frame = bytearray(frame)
+    width = (frame[6] | (frame[7] << 8)) & 0x3FFF
+    height = (frame[8] | (frame[9] << 8)) & 0x3FFF
+    tag = (frame[0] | (frame[1] << 8) | (frame[2] << 16)) & 0x1F | (size << 5)
+    frame[0:3] = tag.to_bytes(3, 'little')
+    return write_webp(bytes(frame), width, height, alpha_chunk)
+
+
 def check_bpred_right(name, data):
     """The last MB column must be B_PRED, and below the top row a right-hand sub-block must read above-right."""
     frame = decode_frame(read_webp(data)[0])
@@ -488,6 +514,10 @@ def main():
             short_lines.append('%s | %s %dx%d seed %d | %s | %s | 0 | %d'
                                % (name, kind, w, h, seed, options, after, warning))
 
+        name, kind, w, h, seed, options = TALL_CASE
+        made[name] = encode(work, name, kind, w, h, seed, options, None)
+        short_lines.append('%s | %s %dx%d seed %d | %s | - | 0 | 0' % (name, kind, w, h, seed, options))
+
     name, w, h, method, kind, seed = MODE_BINS_CASE
     plane = alpha_plane(kind, w, h, seed)
     chunk = bytes([method << 2]) + alpha_filters.apply_filter(method, plane, w, h)
@@ -501,6 +531,11 @@ def main():
         made[name] = patch(made[source], name)
         lines.append('%s | from %s | - | %s | %d | %d' % (name, source, description, error, warning))
     lines += short_lines
+
+    for name, source, size, error, warning in FIRST_SIZE_CASES:
+        made[name] = set_first_size(made[source], size)
+        lines.append('%s | from %s | - | first partition size set to %d in the frame tag | %d | %d'
+                     % (name, source, size, error, warning))
 
     for name, data in made.items():
         with open(os.path.join(args.out, name + '.webp'), 'wb') as handle:
