@@ -139,7 +139,7 @@ module output_packer
   logic                 alpha_free_q;
 
   logic [12:0]          chroma_width_q;
-  logic [12:0]          chroma_height_q;
+  logic [13:0]          chroma_height_q;
 
   // setup of the next packet
   logic                 setup_alpha;
@@ -239,7 +239,7 @@ module output_packer
   assign setup_mb_y   = setup_alpha ? alpha_mb_y : job_y_q;
 
   assign plane_width  = setup_chroma ? {2'b00, chroma_width_q} : {1'b0, cfg.width};
-  assign plane_height = setup_chroma ? {2'b00, chroma_height_q} : {1'b0, cfg.height};
+  assign plane_height = setup_chroma ? {1'b0, chroma_height_q} : {1'b0, cfg.height};
 
   always_comb begin
     if (setup_chroma) begin
@@ -516,7 +516,7 @@ module output_packer
     end
 
     chroma_width_q  <= 13'((cfg.width + 14'd1) >> 1);
-    chroma_height_q <= 13'((cfg.height + 14'd1) >> 1);
+    chroma_height_q <= 14'(cfg.height >> 1) + 14'(cfg.height[0]);
   end
 
   always_ff @(posedge packet_clk) begin
