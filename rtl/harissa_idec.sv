@@ -133,6 +133,7 @@ module harissa_idec
   logic                        hdr_error_valid;
   logic [7:0]                  hdr_error_code;
   logic [7:0]                  unknown_packets;
+  logic                        first_warning;
   logic                        query_valid;
   logic                        query_ready;
   logic                        tok_data_valid;
@@ -185,6 +186,7 @@ module harissa_idec
     .hdr_error_valid (hdr_error_valid),
     .hdr_error_code  (hdr_error_code),
     .unknown_packets (unknown_packets),
+    .first_warning   (first_warning),
     .query_valid     (query_valid),
     .query_ready     (query_ready),
     .tok_data_valid  (tok_data_valid),
@@ -512,6 +514,7 @@ module harissa_idec
     .hdr_error_code  (hdr_error_code),
     .unknown_packets (unknown_packets),
     .warning         (warning),
+    .first_warning   (first_warning),
     .frame_done      (frame_done),
     .query_valid     (query_valid),
     .query_ready     (query_ready),

@@ -28,6 +28,7 @@ module input_parser
   output logic        hdr_error_valid,
   output logic [7:0]  hdr_error_code,
   output logic [7:0]  unknown_packets,
+  output logic        first_warning,
 
   // status query
   output logic        query_valid,
@@ -116,6 +117,7 @@ module input_parser
   logic        byte_valid;
   logic        byte_ready;
   logic [7:0]  byte_data;
+  logic        byte_real;
 
   logic        bool_init;
   logic        bool_decode;
@@ -246,6 +248,7 @@ module input_parser
     .byte_valid      (byte_valid),
     .byte_ready      (byte_ready),
     .byte_data       (byte_data),
+    .byte_real       (byte_real),
     .busy            (fetch_busy)
   );
 
@@ -260,10 +263,12 @@ module input_parser
     .byte_valid (byte_valid),
     .byte_ready (byte_ready),
     .byte_data  (byte_data),
+    .byte_real  (byte_real),
     .decode     (bool_decode),
     .prob       (bool_prob),
     .ready      (bool_ready),
-    .bin        (bool_bin)
+    .bin        (bool_bin),
+    .past_end   (first_warning)
   );
 
   frame_header_parser u_frame_header_parser (

@@ -16,6 +16,7 @@ module output_packer
   input  logic                 hdr_error_valid,
   input  logic [7:0]           hdr_error_code,
   input  logic                 warning,
+  input  logic                 first_warning,
   input  logic [7:0]           unknown_packets,
   output logic                 frame_done,
 
@@ -585,7 +586,7 @@ module output_packer
       default: begin
         status_beat[7:0]   = PKT_FRAME_DONE;
         status_beat[15:8]  = error_code;
-        status_beat[16]    = warning;
+        status_beat[16]    = warning | first_warning;
         status_beat[31:24] = unknown_packets;
         status_beat[63:32] = 32'(mb_count_q);
         status_beat[95:64] = cycles_q;

@@ -8,6 +8,8 @@
 // the bin is the sign of 256 x value - 1 - (range - 1) x p, reduced in
 // carry-save beside the split and the range above it. Both outcomes are
 // normalised before the bin is known and the bin only steers the last muxes.
+// We also count the partition's own bits left in the window, so that past_end
+// rises where the reference decoder would load a byte past the partition end.
 module partition_bool_decoder (
   input  logic       clk,
   input  logic       rst,
@@ -16,11 +18,13 @@ module partition_bool_decoder (
   input  logic       byte_valid,
   output logic       byte_ready,
   input  logic [7:0] byte_data,
+  input  logic       byte_real,
 
   input  logic       decode,
   input  logic [7:0] prob,
   output logic       ready,
-  output logic       bin
+  output logic       bin,
+  output logic       past_end
 );
 
   logic [7:0]  range_m1;
@@ -153,6 +157,54 @@ module partition_bool_decoder (
   assign value_one_norm  = {top_one, value_fill[23:0]} << shift_one;
   assign filled_zero     = filled_fill - 6'(shift_zero);
   assign filled_one      = filled_fill - 6'(shift_one);
+
+  // Real bits count the partition's bits in the window from the top. Once the
+  // zero fill has begun they are all the partition has left, and the
+  // reference decoder reads past the end when no more than the compared byte
+  // remains, that is at a total shift of 8 x (size - 1) bits.
+  logic [5:0] real_q;
+  logic       zero_fed;
+  logic [5:0] real_fill;
+  logic [5:0] real_zero;
+  logic [5:0] real_one;
+  logic [5:0] real_next;
+  logic       zero_fed_next;
+  logic       end_zero;
+  logic       end_one;
+  logic       end_next;
+
+  assign real_fill     = (fill && byte_real) ? real_q + 6'd8 : real_q;
+  assign real_zero     = real_fill > 6'(shift_zero) ? real_fill - 6'(shift_zero) : 6'd0;
+  assign real_one      = real_fill > 6'(shift_one) ? real_fill - 6'(shift_one) : 6'd0;
+  assign zero_fed_next = zero_fed || (fill && !byte_real);
+  assign end_zero      = real_zero <= 6'd8;
+  assign end_one       = real_one <= 6'd8;
+
+  always_comb begin
+    if (!step) begin
+      real_next = real_fill;
+      end_next  = real_fill <= 6'd8;
+    end else if (bin) begin
+      real_next = real_one;
+      end_next  = end_one;
+    end else begin
+      real_next = real_zero;
+      end_next  = end_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || init) begin
+      real_q   <= 6'd0;
+      zero_fed <= 1'b0;
+      past_end <= 1'b0;
+    end else begin
+      real_q   <= real_next;
+      zero_fed <= zero_fed_next;
+      if (zero_fed_next && end_next)
+        past_end <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || init) begin

@@ -37,6 +37,7 @@ module partition_fetch (
   output logic        byte_valid,
   input  logic        byte_ready,
   output logic [7:0]  byte_data,
+  output logic        byte_real,
 
   output logic        busy
 );
@@ -229,6 +230,7 @@ module partition_fetch (
   assign exhausted  = streaming && piece_remaining == 19'd0 && !answer_pending && fifo_empty;
   assign byte_valid = !fifo_empty || exhausted;
   assign byte_data  = fifo_empty ? 8'd0 : fifo_word[read_pointer][8*byte_index +: 8];
+  assign byte_real  = !fifo_empty;
 
   assign busy = req_valid || answer_pending || header_pending || table_pending || header_valid || table_valid;
 
