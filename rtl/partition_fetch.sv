@@ -4,7 +4,9 @@
 // header bytes, single 3-byte entries of the partition size table, and 32-byte
 // pieces of the first partition. A piece is asked for only when the word FIFO
 // has room for all of it, and past the end of the partition the byte stream
-// gives zeros, as the format's decoder does. Requests stop once the modes are
+// gives zeros, as the format's decoder does. A partition under two bytes is
+// never fetched and gives zeros only, since the format's decoder starts it
+// from a value of 0 without reading its byte. Requests stop once the modes are
 // parsed or the header has failed, so no answer is left owed after the frame.
 module partition_fetch (
   input  logic        clk,
@@ -141,7 +143,7 @@ module partition_fetch (
       piece_remaining <= 19'd0;
     end else if (stream_start) begin
       streaming       <= 1'b1;
-      piece_remaining <= stream_length;
+      piece_remaining <= (stream_length < 19'd2) ? 19'd0 : stream_length;
     end else if (issue_piece) begin
       piece_remaining <= piece_remaining - 19'(piece_length);
     end
