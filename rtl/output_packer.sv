@@ -586,7 +586,7 @@ module output_packer
       default: begin
         status_beat[7:0]   = PKT_FRAME_DONE;
         status_beat[15:8]  = error_code;
-        status_beat[16]    = warning | first_warning;
+        status_beat[16]    = warning | (first_warning & ~hdr_error_q);
         status_beat[31:24] = unknown_packets;
         status_beat[63:32] = 32'(mb_count_q);
         status_beat[95:64] = cycles_q;

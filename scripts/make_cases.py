@@ -247,12 +247,18 @@ TALL_CASE = ('tall_16x16383', 'flat', 16, 16383, 48, '-q 75')
 
 # first partition size in the frame tag changed, with every byte left in place,
 # so the rest of the old first partition becomes token data: name, source,
-# size, error, warning
+# size, error, warning. The header and modes of first111_64x64 shift exactly
+# 8 x (111 - 1) = 880 bits, and those of first98_32x32 one bit less than
+# 8 x (98 - 1). first16_48x80 fails at its partition table, and the engine
+# decodes header fields past the end of its first partition before it knows.
 FIRST_SIZE_CASES = [
     ('first3_16x16', 'flat_16x16', 3, 0, 1),
     ('first1_32x32', 'gradient_32x32_q5', 1, 0, 1),
     ('first1_48x32', 'noise_48x32_q20', 1, 0, 1),
     ('first0_16x16', 'flat_16x16', 0, 0, 1),
+    ('first111_64x64', 'mixed_64x64_seg4', 111, 0, 1),
+    ('first98_32x32', 'nofilter_32x32', 98, 0, 0),
+    ('first16_48x80', 'err_part_table', 16, 3, 0),
 ]
 
 

@@ -1519,7 +1519,7 @@ module harissa_idec_tb #(
       // one MB column of 1,024 rows, whose chroma plane is 8,192 rows high
       list = "tall_16x16383";
     end else if (test_name == "first_warning") begin
-      list = "first3_16x16,flat_16x16,first0_16x16";
+      list = "first3_16x16,flat_16x16,first0_16x16,first111_64x64,first98_32x32,first16_48x80";
       ready_low_percent = 20;
     end else if (test_name == "one_byte") begin
       list = "first1_32x32,first1_48x32,rows1_16x96,rows1_16x160,last1_16x128";
