@@ -30,6 +30,7 @@ module mode_parser_tb;
   logic        byte_valid;
   logic        byte_ready;
   logic [7:0]  byte_data;
+  logic        byte_real;
   logic        bool_decode;
   logic [7:0]  bool_prob;
   logic        bool_ready;
@@ -68,10 +69,12 @@ module mode_parser_tb;
     .byte_valid (byte_valid),
     .byte_ready (byte_ready),
     .byte_data  (byte_data),
+    .byte_real  (byte_real),
     .decode     (bool_decode),
     .prob       (bool_prob),
     .ready      (bool_ready),
-    .bin        (bool_bin)
+    .bin        (bool_bin),
+    .past_end   ()
   );
 
   mode_parser u_dut (
@@ -131,6 +134,7 @@ module mode_parser_tb;
   int unsigned byte_index = 0;
 
   assign byte_data = byte_index < byte_count ? partition[byte_index] : 8'd0;
+  assign byte_real = byte_index < byte_count;
 
   always @(posedge clk) begin
     if (init)

@@ -56,6 +56,7 @@ module tb_output_packer;
     .hdr_error_valid (hdr_error_valid),
     .hdr_error_code  (hdr_error_code),
     .warning         (warning),
+    .first_warning   (1'b0),
     .unknown_packets (unknown_packets),
     .frame_done      (frame_done),
     .emit_valid      (emit_valid),

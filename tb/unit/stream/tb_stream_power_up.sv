@@ -113,6 +113,7 @@ module tb_stream_power_up;
     .hdr_error_valid (1'b0),
     .hdr_error_code  (8'd0),
     .warning         (1'b0),
+    .first_warning   (1'b0),
     .unknown_packets (8'd0),
     .frame_done      (frame_done),
     .emit_valid      (1'b0),
