@@ -286,8 +286,10 @@ A pixel packet is a header beat followed by one beat per pixel row. Luma and
 alpha rows carry 16 bytes, pixel *i* of the row in byte *i*. Chroma rows carry
 eight U bytes in bytes 0 to 7 and eight V bytes in bytes 8 to 15. ``tkeep``
 clears the bytes right of the image width (for chroma, right of half the width
-rounded up, in both halves). Rows below the image height are not sent, and a
-packet that would hold no row is not sent at all.
+rounded up, in both halves). Rows below the image height are not sent (for
+chroma, below half the height rounded up, so a frame of the largest height,
+16,383, has 8,192 chroma rows), and a packet that would hold no row is not
+sent at all.
 
 .. list-table:: Header beat of a pixel packet
    :header-rows: 1
@@ -382,7 +384,10 @@ two-byte window and shifts in one byte for every eight bits of
 renormalisation. A partition of *S* bytes sets the warning when its total
 renormalisation shift reaches 8 x (*S* - 1) bits, or at once when *S* is
 below 2. This holds for the first partition and the token partitions alike,
-however far ahead the engine itself fetches. A frame shorter than the
+however far ahead the engine itself fetches. A partition under two bytes is
+decoded from zeros only, because the reference decoder starts it from a value
+of 0 and never reads its byte. A frame that ends with error 1, 2 or 3 has
+warning 0, however far its header was read. A frame shorter than the
 10 bytes of its frame tag and key frame header ends with error 3.
 
 .. list-table:: Error codes of the frame done status

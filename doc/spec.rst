@@ -525,12 +525,20 @@ written.
 * ``hdr_error_valid`` pulses with ``hdr_error_code[7:0]`` (codes 1 to 3) when
   the header is bad. No MB follows, and ``cfg_valid`` stays low.
 * ``unknown_packets[7:0]``: packets of unknown type dropped in this frame.
+* ``first_warning``: the first partition was read past its end, as the
+  frame done warning counts it. Cleared at the next frame's start.
 * ``frame_done`` (input) pulses when the packer has queued the frame done
   status. A configuration packet that arrives earlier is held until then.
 * Requests are 32-byte pieces of the first partition, and 3-byte requests for
   the partition size table. They stop once all modes are parsed or the
   header has failed. An answer still owed when the frame ends is dropped by
   its frame number.
+* A first partition under two bytes is not fetched at all, and the bool
+  decoder gets zeros only. Every byte that reaches the bool decoder is marked
+  as the partition's own or as zero fill past its end. The bool decoder
+  counts the partition's own bits left in its window and raises
+  ``first_warning`` once the fill has begun and no more than the compared
+  byte is left.
 * The checks run in this order: frame shorter than its tag (3), not a key
   frame (1), shorter than 10 bytes (3), start code (1), sizes (2), first
   partition past the frame length, that is 10 + its size over the frame
@@ -674,7 +682,10 @@ Output packer
 ``EMIT_STEP_END`` the alpha MB of that step into an alpha packet. It inserts
 requests, the capability status and the reset status at packet boundaries,
 ahead of pixel packets, and sends frame done after ``EMIT_FRAME_END`` (or a
-header error) once ``alpha_done`` is high. A request beat carries
+header error) once ``alpha_done`` is high. The warning bit of frame done is
+the token decoder's ``warning`` OR the parser's ``first_warning``, which is
+ignored after a header error because the header goes on decoding while the
+partition size table is checked. A request beat carries
 ``req_tag``, ``req_length`` and ``req_frame`` in bits [15:8], [23:16] and
 [31:24] and ``req_offset`` in [63:32], which is the header that the host
 copies into its answer. The merge slot empties at frame done, so no request

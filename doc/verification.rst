@@ -73,6 +73,20 @@ checked apart. Sign-off runs it once per entry of ``design.json``.
    * - ``test=backpressure``
      - 75% ``tready`` low, slow answers, gappy input
      - flow control
+   * - ``test=tall``
+     - 16 x 16,383, flat: one MB column of 1,024 rows
+     - the largest height, with 8,192 chroma rows
+   * - ``test=first_warning``
+     - first partition sizes in the frame tag set to 3, 0, 111 (the header
+       and modes shift exactly 8 x 110 bits) and 98 (one bit short of
+       8 x 97), with a clean frame after the first; 16 in a frame whose
+       partition size table is bad
+     - the warning bit for the first partition, at and just below its
+       limit, and its absence after error 3
+   * - ``test=one_byte``
+     - one-byte first partitions, and one-byte token partitions used by
+       several rows with two and four partitions, and as the last partition
+     - partitions under two bytes decode from zeros, also after a row switch
 
 Each check of the bench was seen to fail on a bad input (a corrupted,
 missing or extra beat, a dropped ``tvalid``, a wrong status field, a missing
