@@ -461,7 +461,7 @@ count, and both are cleared by the fabric reset only:
      - an alpha beat with ``tlast`` is taken while it is not zero
 
 A core reset loses every frame whose plane is still owed. That is the open
-frame, and also a frame whose configuration was still in the FIFO, so we drop
+frame, and also a frame whose configuration was still in the FIFO or parked, so we drop
 all owed planes and not just the one in progress. While
 ``planes_to_drop_q`` is not zero the alpha port takes every beat and drops it,
 whether or not the FIFO has room. The host may send the next configuration
@@ -470,7 +470,7 @@ while the old planes are still being dropped, and its plane then counts in
 configuration of frame A and before any of its alpha, and the host then sends
 the configuration of frame B, the two counts are 2 and 1. Plane A is dropped
 when it comes and plane B goes into the FIFO. In normal operation the host
-owes at most two planes (the open frame's and one held configuration's), so
+owes at most two planes (the open frame's and one parked configuration's), so
 a count of seven leaves room for several core resets before the lost planes
 come. Both ports are closed in the cycle in which the reset reaches the
 fabric side, so no beat is counted in the cycle of the load. The counts sit
@@ -526,7 +526,11 @@ written.
   the header is bad. No MB follows, and ``cfg_valid`` stays low.
 * ``unknown_packets[7:0]``: packets of unknown type dropped in this frame.
 * ``frame_done`` (input) pulses when the packer has queued the frame done
-  status. A configuration packet that arrives earlier is held until then.
+  status. A configuration packet that arrives earlier is taken into one
+  parking register of the packet decoder, and data packets pass it. The
+  parked frame opens in the cycle after ``frame_done`` (``frame_start`` one
+  cycle later), as if its configuration had been read then. A second
+  configuration waits at the head of the FIFO while one is parked.
 * Requests are 32-byte pieces of the first partition, and 3-byte requests for
   the partition size table. They stop once all modes are parsed or the
   header has failed. An answer still owed when the frame ends is dropped by

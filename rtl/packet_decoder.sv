@@ -1,11 +1,12 @@
 // Compressed stream packet decoder and data answer routing
 //
-// Header beats are decoded by type. A configuration packet opens a frame and is
-// held while the previous frame is still open. A data answer of the open frame
-// is routed by tag (0 to the first partition fetch, 1 and 2 to the token
-// decoder), and one of another frame or outside a frame is dropped, so a late
-// answer to a lost frame never reaches the next. A status query is held in
-// query_valid until the packer takes it.
+// Header beats are decoded by type. A configuration packet opens a frame, or is
+// parked in one register while the previous frame is still open, and the parked
+// frame opens in the cycle after frame done has closed that one. A data answer
+// of the open frame is routed by tag (0 to the first partition fetch, 1 and 2 to
+// the token decoder), and one of another frame or outside a frame is dropped, so
+// a late answer to a lost frame never reaches the next. A status query is held
+// in query_valid until the packer takes it.
 module packet_decoder
   import harissa_pkg::*;
 (
@@ -59,15 +60,27 @@ module packet_decoder
   logic       header_take;
   logic       payload_take;
 
+  logic        config_take;
+  logic        unknown_take;
+  logic        frame_opening;
+  logic        parked_valid;
+  logic [7:0]  parked_number;
+  logic [31:0] parked_length;
+  logic        parked_alpha_on;
+  logic [1:0]  parked_alpha_method;
+
   assign packet_type = cmp_data[7:0];
   assign data_tag    = cmp_data[15:8];
 
   assign data_current = packet_type == PKT_DATA && frame_open && cmp_data[31:24] == frame_number;
 
   // header acceptance
+  // A configuration waits in the parked register, not at the head of the FIFO,
+  // so the open frame's answers pass it. Only a second one waiting behind it is
+  // held, and the host must not send that one.
   always_comb begin
     case (packet_type)
-      PKT_CONFIG: header_ready = !frame_open;
+      PKT_CONFIG: header_ready = !parked_valid;
       PKT_QUERY:  header_ready = !query_valid;
       default:    header_ready = 1'b1;
     endcase
@@ -111,6 +124,29 @@ module packet_decoder
       tok_data_buffer <= data_tag == TAG_TOKEN_B;
   end
 
+  // parked configuration
+  assign config_take   = header_take && packet_type == PKT_CONFIG;
+  assign frame_opening = !frame_open && (config_take || parked_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      parked_valid <= 1'b0;
+    end else if (config_take && frame_open) begin
+      parked_valid <= 1'b1;
+    end else if (!frame_open) begin
+      parked_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_take) begin
+      parked_number       <= cmp_data[31:24];
+      parked_length       <= cmp_data[63:32];
+      parked_alpha_on     <= cmp_data[10];
+      parked_alpha_method <= cmp_data[9:8];
+    end
+  end
+
   // frame configuration
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -121,8 +157,14 @@ module packet_decoder
       alpha_on     <= 1'b0;
       alpha_method <= 2'd0;
     end else begin
-      frame_start <= header_take && packet_type == PKT_CONFIG;
-      if (header_take && packet_type == PKT_CONFIG) begin
+      frame_start <= frame_opening;
+      if (frame_opening && parked_valid) begin
+        frame_open   <= 1'b1;
+        frame_number <= parked_number;
+        frame_length <= parked_length;
+        alpha_on     <= parked_alpha_on;
+        alpha_method <= parked_alpha_method;
+      end else if (frame_opening) begin
         frame_open   <= 1'b1;
         frame_number <= cmp_data[31:24];
         frame_length <= cmp_data[63:32];
@@ -135,6 +177,10 @@ module packet_decoder
   end
 
   // status query and unknown packets
+  // An unknown packet in the cycle in which a parked frame opens counts for that frame.
+  assign unknown_take = header_take && packet_type != PKT_DATA && packet_type != PKT_QUERY
+                     && packet_type != PKT_CONFIG;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       query_valid     <= 1'b0;
@@ -145,13 +191,13 @@ module packet_decoder
       else if (query_ready)
         query_valid <= 1'b0;
 
-      if (header_take && packet_type == PKT_CONFIG)
-        unknown_packets <= 8'd0;
-      else if (header_take && packet_type != PKT_DATA && packet_type != PKT_QUERY && unknown_packets != 8'hff)
+      if (frame_opening)
+        unknown_packets <= {7'd0, unknown_take};
+      else if (unknown_take && unknown_packets != 8'hff)
         unknown_packets <= unknown_packets + 8'd1;
     end
   end
 
-  assign busy = in_payload || frame_start || query_valid;
+  assign busy = in_payload || frame_start || query_valid || (parked_valid && !frame_open);
 
 endmodule

@@ -652,7 +652,7 @@ module tb_input_parser;
     if (error_expect != 0 && cfg_valid)
       fail("cfg_valid high after an error");
 
-    // The next configuration, sent early, waits for frame done.
+    // The next configuration, sent early, is parked until frame done.
     if (pass_index == 0) begin
       int starts;
       starts = frame_starts;
@@ -660,7 +660,7 @@ module tb_input_parser;
       config_queued = 1'b1;
       repeat (100) @(posedge clk);
       if (frame_starts != starts)
-        fail("configuration taken before frame done");
+        fail("frame started from the early configuration before frame done");
     end
 
     frame_done_pulse();
