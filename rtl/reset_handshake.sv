@@ -3,6 +3,8 @@
 // acknowledges once it is frozen and out of its own reset, and each side clears its FIFO
 // pointers only while the other side is frozen. The fabric releases once neither side is in
 // reset and the acknowledge is up, and reopens its ports when the core has dropped it.
+// rst_core_n also has a synchroniser of its own on the fabric side, which closes the fabric
+// ports and starts the exchange before the core's request can cross.
 module reset_handshake (
   input  logic core_clk,
   input  logic fabric_clk,
@@ -48,6 +50,10 @@ module reset_handshake (
   logic fabric_cause_q;
   logic core_request_sync;
   logic core_ack_sync;
+  logic core_pin_n_sync;
+  logic core_pin_reset;
+  logic core_pin_seen_q;
+  logic core_pending;
   logic fabric_restart;
   logic fabric_start;
 
@@ -119,14 +125,31 @@ module reset_handshake (
     .q   (core_ack_sync)
   );
 
+  sync_2ff u_sync_core_pin (
+    .clk (fabric_clk),
+    .d   (rst_core_n),
+    .q   (core_pin_n_sync)
+  );
+
   assign fabric_local   = ~fabric_reset_n_sync;
   assign fabric_restart = fabric_local | fabric_seen_q;
+
+  // The core's request crosses three core and two fabric flops, so a short core reset has ended before it
+  // arrives. The pin's own synchroniser closes the ports two fabric cycles after the pin falls instead, and
+  // starts the exchange from RUN, and CLEARED waits for it as for the request. A pin seen in RELEASE, too late
+  // for the exchange in progress, waits in core_pin_seen_q to start the next one.
+  assign core_pin_reset = ~core_pin_n_sync;
+  assign core_pending   = core_request_sync | core_pin_reset | core_pin_seen_q;
+
+  always_ff @(posedge fabric_clk) begin
+    core_pin_seen_q <= (fabric_state_q == FABRIC_RELEASE) & (core_pin_seen_q | core_pin_reset);
+  end
 
   always_comb begin
     fabric_state_next = fabric_state_q;
     case (fabric_state_q)
       FABRIC_RUN: begin
-        if (fabric_restart | core_request_sync)
+        if (fabric_restart | core_pending)
           fabric_state_next = FABRIC_REQUEST;
       end
       FABRIC_REQUEST: begin
@@ -134,7 +157,7 @@ module reset_handshake (
           fabric_state_next = FABRIC_CLEARED;
       end
       FABRIC_CLEARED: begin
-        if (~fabric_local & ~core_request_sync & core_ack_sync)
+        if (~fabric_local & ~core_request_sync & ~core_pin_reset & core_ack_sync)
           fabric_state_next = FABRIC_RELEASE;
       end
       FABRIC_RELEASE: begin
@@ -169,8 +192,8 @@ module reset_handshake (
   end
 
   assign fabric_reset     = fabric_local;
-  assign fabric_open      = (fabric_state_q == FABRIC_RUN) & ~fabric_restart & ~core_request_sync;
+  assign fabric_open      = (fabric_state_q == FABRIC_RUN) & ~fabric_restart & ~core_pending;
   assign fabric_clear     = ((fabric_state_q == FABRIC_REQUEST) & core_ack_sync) | (fabric_state_q == FABRIC_CLEARED);
-  assign core_reset_event = (fabric_state_q == FABRIC_RUN) & ~fabric_restart & core_request_sync;
+  assign core_reset_event = (fabric_state_q == FABRIC_RUN) & ~fabric_restart & core_pending;
 
 endmodule

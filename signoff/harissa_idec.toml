@@ -64,7 +64,7 @@ reason = "reset handshake levels, each held until the other domain answers"
 scheme = "reset"
 from = ["rst_core_n", "rst_fabric_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each synchronised by two flip-flops in its own domain"
+reason = "asynchronous reset pins, each synchronised by two flip-flops in its own domain, and rst_core_n also by two in the fabric domain, which close the fabric ports at once"
 
 
 # ports that the interface fixes
