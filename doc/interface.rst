@@ -205,8 +205,9 @@ packet is dropped up to its ``tlast`` and is not counted. An answer to a
 request of a frame that was lost to a core reset or ended by an error is
 therefore harmless, however late it comes. The host must give consecutive
 frames different numbers, for example by counting modulo 256. A frame is open
-from its configuration packet until its frame done status has been queued, or
-until a reset.
+from its configuration packet, or for a parked configuration from the previous
+frame's frame done, until its frame done status has been queued, or until a
+reset.
 
 The configuration packet starts a frame. Its fields act as the frame's
 configuration registers:
@@ -232,10 +233,25 @@ configuration registers:
      - 0
      - unfiltering applied to the alpha bytes
 
-A configuration packet that arrives while a frame is in progress is held, with
-``tready`` low, until the frame done status of that frame has been queued. The
-host must not send it ahead of answers that it still owes, or the two sides
-wait on each other.
+A configuration packet that arrives while a frame is open is taken and parked
+inside the engine. Its frame opens two core cycles after the open frame's
+frame done status has been queued. Data packets, status queries and packets
+of unknown type pass a parked configuration, and an unknown packet counts for
+the open frame. The host can therefore send the next configuration as soon as
+it owes no answer, or earlier, while the open frame goes on making requests.
+For example, the host sends the configuration of frame 2 in the cycle after
+that of frame 1 has been taken. Frame 1 then requests and gets its bytes as
+usual, and frame 2 makes its first request after the frame done status of
+frame 1.
+
+The engine parks one configuration. A configuration that arrives while
+another is parked waits at the head of the input FIFO until the parked frame
+opens, and every packet behind it waits too. If the open frame still needs
+one of those answers, neither side can go on, so the host keeps at most one
+configuration ahead of the open frame (see Host obligations). A core or fabric
+reset loses a parked configuration together with the open frame. Its frame
+never opens and sends no frame done status, so the host sends its
+configuration again after the reset status.
 
 Alpha stream
 ------------
@@ -254,10 +270,11 @@ packet with alpha present is taken at the port and down when a beat with
 ``tlast`` is taken, and only a fabric reset clears it. After a core reset, the
 engine takes and drops alpha beats until every plane that was owed when the
 reset came has ended with its ``tlast``, and takes the next frame's plane
-normally after that. Normally at most one plane is owed at a reset. Two are
-owed when the host sends the next configuration right after a reset status
-while the old plane is still being dropped, and a second core reset then
-comes. After an error, the frame done status waits for the frame's alpha
+normally after that. Normally at most two planes are owed at a reset, those
+of the open frame and of a parked configuration. More are owed when the host
+sends new configurations right after a reset status while old planes are
+still being dropped, and another core reset then comes. The count holds seven
+planes, which leaves room for two such resets before the lost planes come. After an error, the frame done status waits for the frame's alpha
 ``tlast`` only if that ``tlast`` has not yet been taken. The alpha unfilter
 reads ahead by up to two MBs, so a frame that fails near its end may have
 taken its whole plane already, and frame done then follows without waiting.
@@ -355,7 +372,10 @@ packet that would hold no row is not sent at all.
    * -
      -
      - [95:64]
-     - core cycles from the configuration packet to frame done
+     - core cycles from the frame's start to frame done. A frame starts in
+       the cycle after the engine reads its configuration packet from the
+       input FIFO, or, for a parked configuration, two cycles after the
+       previous frame's frame done
    * - 0x22
      - capability
      - [15:8]
@@ -434,15 +454,67 @@ Resets
 ------
 
 Both resets must be asserted at power-up. Each reset input is asynchronous
-at the pin and must be held low for at least one cycle of its own clock; a
-shorter pulse may be missed. The engine
-stretches a pulse as long as the other domain needs to see it, so a
-one-cycle pulse clears both sides. Beats that are inside the FIFOs when a
-core reset arrives are lost, and so are the few input beats taken in the two
-or three fabric cycles before the fabric side learns of the reset; a frame in
-progress is lost anyway. If a second reset arrives while the engine is still
-clearing after a first one, the reset status reports both. The abort beat is
-exactly ``tuser`` = 0b1000, ``tkeep`` = 0, ``tdata`` = 0 and ``tlast`` = 1.
+at the pin and is synchronised by two flops in its own domain. ``rst_core_n``
+also has a two-flop synchroniser of its own in the fabric domain, which closes
+the fabric ports and starts the FIFO clear without waiting for the core's
+request to cross. The first flop of a synchroniser can catch the pin in its
+setup window and settle to the old value, and the next rising edge then
+samples the pin cleanly. This sets the shortest pulse that acts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shortest low time
+     - Reason
+   * - ``rst_core_n``
+     - two ``clk_fabric`` cycles (4 ns)
+     - The fabric side must see every pulse that the core sees, so the pulse
+       must cover two rising edges of ``clk_fabric``. This is also more than
+       one ``clk_core`` cycle.
+   * - ``rst_fabric_n``
+     - one ``clk_fabric`` cycle (2 ns)
+     - Only the fabric domain samples the pin. A pulse that its synchroniser
+       misses has no effect at all.
+
+A shorter ``rst_core_n`` pulse can reset the core without closing the fabric
+ports in time, and an input beat offered in the first cycle after it can then
+be taken and lost in the FIFO clear. The engine stretches a pulse as long as
+the other domain needs to see it, so a pulse of the shortest width clears
+both sides.
+
+The ports close at a fixed rising edge of ``clk_fabric`` after the pin falls,
+counting the first edge after the fall as edge 1. The signals in the table
+are low from just after that edge, so a transfer can still complete on it,
+and they stay low until the FIFOs have been cleared. Each figure is one edge
+later when edge 1 catches the pin in its setup window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Port
+     - Closed from edge
+   * - ``rst_core_n``
+     - ``s_axis_cmp_tready`` and ``s_axis_alpha_tready`` low
+     - 2
+   * - ``rst_core_n``
+     - ``m_axis_pix_tvalid``
+     - 2: no new beat is loaded. A beat already presented stays until it is
+       taken, and an open packet is then closed by the abort beat.
+   * - ``rst_fabric_n``
+     - ``s_axis_cmp_tready``, ``s_axis_alpha_tready`` and
+       ``m_axis_pix_tvalid`` low
+     - 2
+
+At power-up the pixel port's ``tvalid`` is undefined until edge 2 of
+``clk_fabric``. Beats that are inside the FIFOs when a core reset arrives are
+lost, and so are the few input beats taken in the two or three fabric cycles
+before the fabric side learns of the reset, that is on edges 1 and 2 (or 3)
+above. A frame in progress is lost anyway, and so is a parked configuration.
+If a second reset arrives while the engine is still clearing after a first
+one, the reset status reports both. The abort beat is exactly ``tuser`` =
+0b1000, ``tkeep`` = 0, ``tdata`` = 0 and ``tlast`` = 1.
 
 Host obligations
 ----------------
@@ -455,6 +527,10 @@ Host obligations
   at a normal end, when the token decoder has asked ahead for bytes that
   the last MBs do not need.
 * Number each frame differently from the one before it.
+* Send at most one configuration ahead of the open frame. Once the
+  configuration of frame *n* + 1 has been sent, send that of frame *n* + 2
+  only after the frame done status of frame *n*, or a reset status, has been
+  received.
 * Answer within 100 ns of taking the request's beat for full throughput.
   Slower answers are decoded correctly, at a lower rate.
 * Drain the pixel stream independently of the answers: a request can wait
@@ -507,6 +583,10 @@ Requests that meet
        been sent yet
      - The whole plane is taken and dropped when it comes, up to its
        ``tlast``. The next frame's plane is then taken normally.
+   * - A configuration packet while a frame is open, with the open frame's
+       answers behind it
+     - The configuration is parked and the answers pass it. Its frame opens
+       after the open frame's frame done status.
    * - A data packet that answers a request of an earlier frame
      - Dropped up to its ``tlast``, whether it comes before or after the next
        configuration packet. It does not disturb the answers of the open
