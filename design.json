@@ -102,7 +102,9 @@
    "+test=header_errors",
    "+test=core_reset",
    "+test=fabric_reset",
+   "+test=short_core_reset",
    "+test=late_answer",
+   "+test=config_ahead",
    "+test=backpressure"
   ]
  },

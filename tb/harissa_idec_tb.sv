@@ -35,6 +35,21 @@ module harissa_idec_tb #(
   localparam int CORE_RESET_GRACE   = 8;
   localparam int FABRIC_RESET_GRACE = 4;
 
+  // Rising edges of clk_fabric after a reset pin falls, after which the ports
+  // of the interface's Resets section are closed: tready of both inputs for
+  // either pin, and the pixel tvalid for rst_fabric_n. The simulation has no
+  // metastability, so the first edge always catches the pin. After a legal
+  // rst_core_n pulse the inputs stay closed for CORE_QUIET_EDGES more edges.
+  localparam int CLOSE_EDGES      = 2;
+  localparam int CORE_QUIET_EDGES = 6;
+
+  // shortest legal rst_core_n pulse, two clk_fabric cycles
+  localparam real CORE_RESET_MIN_NS = 4.0;
+
+  // Core cycles from frame done in the engine to its status at the bench
+  // port, bounding the cycle count of a frame opened from a parked configuration.
+  localparam int DONE_LATENCY_CYCLES = 64;
+
   // Edges of each clock from time 0 after which the power-on reset has acted
   // (two synchroniser stages and the synchronous reset, plus one).
   localparam int POWER_ON_EDGES = 4;
@@ -262,6 +277,21 @@ module harissa_idec_tb #(
   int          cmp_beats_left = 0;
   longint      config_taken_cycle = 0;
 
+  // The configuration of the frame after the open one, sent while the host
+  // owes nothing. It opens at the open frame's frame done; ahead_plane is its
+  // alpha plane. ahead_opened marks the bench's open frame as one opened that
+  // way, and ahead_untaken one whose configuration the port has not yet taken.
+  bit          ahead_queued = 1'b0;
+  bit          ahead_taken = 1'b0;
+  bit          ahead_opened = 1'b0;
+  bit          ahead_untaken = 1'b0;
+  logic [7:0]  ahead_number = '0;
+  int          ahead_plane = -1;
+  longint      ahead_config_cycle = 0;
+  longint      done_seen_cycle = 0;
+  int          frames_done = 0;
+  int          parked_requests = 0;
+
   // requests of the current frame, and answers kept back for a later frame
   int          frame_requests = 0;
   logic [63:0] first_request = '0;
@@ -424,6 +454,47 @@ module harissa_idec_tb #(
     wait_host_idle();
   endtask
 
+  // The next frame's configuration, of the loaded case, goes out while the
+  // bench's open frame runs. Its frame opens at that frame's frame done.
+  task automatic send_config_ahead();
+    logic [63:0] config_beat;
+    if (ahead_queued) fail("a second configuration ahead of the open frame");
+    ahead_number = next_frame_number;
+    next_frame_number = next_frame_number + FRAME_NUMBER_STEP;
+    ahead_queued = 1'b1;
+    ahead_taken = 1'b0;
+    ahead_plane = -1;
+    config_beat = {frame_length[31:0], ahead_number, 13'd0, frame_alpha, frame_method[1:0], TYPE_CONFIG};
+    control_queue.push_back({1'b1, 8'hff, config_beat});
+    if (trace)
+      note($sformatf("fabric cycle %0d: configuration of number %0d sent ahead of number %0d", fabric_cycles,
+                     ahead_number, frame_number));
+  endtask
+
+  task automatic open_ahead_frame();
+    frames_started++;
+    frame_number = ahead_number;
+    frame_plane = ahead_plane;
+    config_taken_cycle = ahead_config_cycle;
+    expect_unknown = 0;
+    frame_requests = 0;
+    frame_token_keys.delete();
+    last_token_count = 0;
+    alpha_headers = 0;
+    frame_done_seen = 1'b0;
+    frame_open = 1'b1;
+    beat_index = 0;
+    in_packet = 1'b0;
+    ahead_opened = 1'b1;
+    if (ahead_taken) ahead_queued = 1'b0;
+    else ahead_untaken = 1'b1;
+    watch(20000 + longint'(expect_mbs) * cycles_per_mb_limit, {"frame done of ", frame_label, " opened from a parked configuration"});
+  endtask
+
+  function automatic bit host_owes_nothing();
+    return answer_queue.size() == 0 && control_queue.size() == 0 && cmp_state == STREAM_IDLE && !answers_held;
+  endfunction
+
   task automatic wait_reset_status();
     watch(20000, "reset status");
     while (reset_status_due) @(posedge clk_fabric);
@@ -519,9 +590,7 @@ module harissa_idec_tb #(
     while (cmp_state == STREAM_OFFERED) @(posedge clk_fabric);
   endtask
 
-  task automatic core_reset(input int cycles_low, input bit release_alpha);
-    @(posedge clk_core);
-    #0.2;
+  task automatic core_reset_fall(input string width);
     if (reset_status_due) fail("core reset planned before the previous reset status");
     reset_window = WINDOW_CORE;
     reset_status_due = 1'b1;
@@ -537,16 +606,52 @@ module harissa_idec_tb #(
     // The rest of an open answer waits until the port has closed, so that it
     // is seen by the engine as the tail of a packet cut by the reset.
     cmp_pause_until = fabric_cycles + CORE_RESET_GRACE + 4;
-    note($sformatf("core reset for %0d core cycles at fabric cycle %0d: pixel packet %s, data answer %s, alpha beat %0d of %0d, %0d planes owed",
-             cycles_low, fabric_cycles, open_or_closed(in_packet), open_or_closed(cmp_state == STREAM_OPEN),
+    note($sformatf("core reset for %s at fabric cycle %0d: pixel packet %s, data answer %s, alpha beat %0d of %0d, %0d planes owed",
+             width, fabric_cycles, open_or_closed(in_packet), open_or_closed(cmp_state == STREAM_OPEN),
              frame_alpha_taken(), alpha_last_beat + 1, alpha_planes_queued - alpha_planes_done));
     rst_core_n = 1'b0;
-    repeat (cycles_low) @(posedge clk_core);
-    #0.2;
+  endtask
+
+  task automatic core_reset_rise(input bit release_alpha);
     rst_core_n = 1'b1;
     if (release_alpha) alpha_hold = 1'b0;
     reset_quiet_last = fabric_cycles + 2;
     watch(20000, "reset status after a core reset");
+  endtask
+
+  task automatic core_reset(input int cycles_low, input bit release_alpha);
+    @(posedge clk_core);
+    #0.2;
+    core_reset_fall($sformatf("%0d core cycles", cycles_low));
+    repeat (cycles_low) @(posedge clk_core);
+    #0.2;
+    core_reset_rise(release_alpha);
+  endtask
+
+  // A pulse of the shortest legal width, two clk_fabric cycles. It falls just
+  // after a core edge and shortly before a fabric edge, the phase at which the
+  // core's own request reaches the fabric side latest against the pin's rise.
+  // The host, held between packets, may offer its next beat in the first
+  // fabric cycle after the pin rises.
+  task automatic core_reset_shortest(input bit release_alpha);
+    real core_edge_ns;
+    real fabric_next_ns;
+    for (int i = 0; i < 64; i++) begin
+      @(posedge clk_fabric);
+      fabric_next_ns = $realtime + 2.0;
+      @(posedge clk_core);
+      core_edge_ns = $realtime;
+      while (core_edge_ns + core_period_ns < fabric_next_ns) begin
+        @(posedge clk_core);
+        core_edge_ns = $realtime;
+      end
+      if (fabric_next_ns - core_edge_ns >= 0.15 && fabric_next_ns - core_edge_ns <= 0.6) break;
+    end
+    #0.05;
+    core_reset_fall($sformatf("%.2f ns", CORE_RESET_MIN_NS));
+    if (cmp_state != STREAM_OPEN) cmp_pause_until = 0;
+    #(CORE_RESET_MIN_NS);
+    core_reset_rise(release_alpha);
   endtask
 
   task automatic fabric_reset(input int cycles_low);
@@ -631,6 +736,7 @@ module harissa_idec_tb #(
       stale_after_request = 1'b0;
     end
 
+    if (ahead_queued && ahead_taken) parked_requests++;
     if (frame_requests == 0) first_request = data[63:0];
     last_request = data[63:0];
     frame_requests++;
@@ -708,6 +814,9 @@ module harissa_idec_tb #(
         if (done_cycles_field == 0 || done_cycles_field > core_cycles - config_taken_cycle)
           fail($sformatf("frame done counts %0d core cycles, but %0d passed since the configuration was taken",
                          done_cycles_field, core_cycles - config_taken_cycle));
+        if (ahead_opened && done_cycles_field > core_cycles - done_seen_cycle + DONE_LATENCY_CYCLES)
+          fail($sformatf("frame done counts %0d core cycles, but the frame opened from its parked configuration about %0d cycles ago",
+                         done_cycles_field, core_cycles - done_seen_cycle));
         if (trace)
           note($sformatf("fabric cycle %0d: frame done, %0d core cycles", fabric_cycles, done_cycles_field));
         if (hold_answers_at_frame_done) begin
@@ -720,6 +829,10 @@ module harissa_idec_tb #(
                          fabric_cycles, frame_number, frame_label, owed_requests.size(), owed_list()));
         frame_open = 1'b0;
         frame_done_seen = 1'b1;
+        frames_done++;
+        done_seen_cycle = core_cycles;
+        ahead_opened = 1'b0;
+        if (ahead_queued) open_ahead_frame();
       end
       TYPE_CAPABILITY: begin
         if (queries_open == 0)
@@ -879,6 +992,57 @@ module harissa_idec_tb #(
     end
   end
 
+  // Port closing after each reset pin falls. A count is the number of rising
+  // edges of clk_fabric since the pin fell, so the values sampled before the
+  // next edge are those after edge count. From edge CLOSE_EDGES on, while the
+  // pin is low, the ports must be closed, and after a core reset pin that was
+  // low that long, the inputs stay closed for CORE_QUIET_EDGES more edges.
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  int core_open_edge = -1;
+  int fabric_low_edges = 0;
+  int fabric_open_edge = -1;
+
+  always @(posedge clk_fabric) begin
+    if (rst_fabric_n === 1'b0) begin
+      if (pix_valid !== 1'b0 || cmp_ready !== 1'b0 || alpha_ready !== 1'b0) begin
+        fabric_open_edge = fabric_low_edges;
+        if (fabric_low_edges >= CLOSE_EDGES)
+          fail($sformatf("edge %0d after rst_fabric_n fell: pixel tvalid %b, compressed tready %b, alpha tready %b",
+                         fabric_low_edges, pix_valid, cmp_ready, alpha_ready));
+      end
+      fabric_low_edges++;
+    end else if (fabric_low_edges != 0) begin
+      if (fabric_low_edges > CLOSE_EDGES)
+        note($sformatf("rst_fabric_n low for %0d fabric edges, every port closed by edge %0d", fabric_low_edges,
+                       fabric_open_edge + 1));
+      fabric_low_edges = 0;
+      fabric_open_edge = -1;
+    end
+
+    if (rst_core_n === 1'b0) begin
+      if (cmp_ready === 1'b1 || alpha_ready === 1'b1) begin
+        core_open_edge = core_low_edges;
+        if (core_low_edges >= CLOSE_EDGES)
+          fail($sformatf("edge %0d after rst_core_n fell: compressed tready %b, alpha tready %b", core_low_edges,
+                         cmp_ready, alpha_ready));
+      end
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_low_edges >= CLOSE_EDGES && core_high_edges < CORE_QUIET_EDGES) begin
+      if (cmp_ready === 1'b1 || alpha_ready === 1'b1)
+        fail($sformatf("edge %0d after rst_core_n rose: compressed tready %b, alpha tready %b", core_high_edges,
+                       cmp_ready, alpha_ready));
+      if (core_high_edges == 0)
+        note($sformatf("rst_core_n low for %0d fabric edges, both inputs closed by edge %0d", core_low_edges,
+                       core_open_edge + 1));
+      core_high_edges++;
+    end else begin
+      core_low_edges = 0;
+      core_open_edge = -1;
+    end
+  end
+
   // pixel back-pressure
   always @(posedge clk_fabric) begin
     if (pixel_hold)
@@ -985,8 +1149,20 @@ module harissa_idec_tb #(
     end
     entry = control_packet[0];
     if (taken && control_packet.size() == 1 && entry[7:0] == TYPE_CONFIG) begin
-      config_taken_cycle = core_cycles;
-      if (entry[10]) queue_alpha_plane();
+      if (ahead_queued && entry[31:24] == ahead_number) begin
+        ahead_taken = 1'b1;
+        ahead_config_cycle = core_cycles;
+        if (entry[10]) queue_alpha_plane(ahead_plane);
+        if (ahead_untaken) begin
+          config_taken_cycle = ahead_config_cycle;
+          frame_plane = ahead_plane;
+          ahead_queued = 1'b0;
+          ahead_untaken = 1'b0;
+        end
+      end else begin
+        config_taken_cycle = core_cycles;
+        if (entry[10]) queue_alpha_plane(frame_plane);
+      end
     end
     cmp_state = STREAM_IDLE;
   endtask
@@ -1010,11 +1186,11 @@ module harissa_idec_tb #(
 
   // host, alpha stream
   // The plane of the loaded case, up to the current frame's tlast beat.
-  task automatic queue_alpha_plane();
+  task automatic queue_alpha_plane(output int plane);
     for (int i = 0; i <= alpha_last_beat; i++)
       alpha_queue.push_back({i == alpha_last_beat,
                              alpha_bytes[4*i+3], alpha_bytes[4*i+2], alpha_bytes[4*i+1], alpha_bytes[4*i]});
-    frame_plane = alpha_planes_queued;
+    plane = alpha_planes_queued;
     alpha_planes_queued++;
   endtask
 
@@ -1231,15 +1407,75 @@ module harissa_idec_tb #(
     wait_frame_done();
     wait_host_idle();
 
-    // one-cycle pulse in mid-frame
+    // shortest legal pulse in mid-frame
     begin_frame(name, 0);
     wait_beats(expect_beats / 4);
     hold_host();
-    core_reset(1, 1'b0);
+    core_reset_shortest(1'b0);
     host_hold = 1'b0;
     wait_reset_status();
     wait_host_idle();
     run_frame(name, 0);
+  endtask
+
+  // A core reset pulse of the shortest legal width, with the host offering
+  // the next configuration in the first fabric cycle after the pin rises:
+  // once after a frame has ended, and once in mid-frame with pixels and alpha
+  // flowing and no compressed packet open. The configuration must wait until
+  // the FIFO clear is done and then start its frame.
+  task automatic test_short_core_reset();
+    string name;
+    name = case_at(0);
+
+    run_frame(name, 0);
+    hold_host();
+    core_reset_shortest(1'b0);
+    begin_frame(name, 0);
+    host_hold = 1'b0;
+    wait_frame_done();
+    wait_host_idle();
+
+    begin_frame(name, 0);
+    wait_beats(expect_beats / 3);
+    hold_host();
+    while (cmp_state != STREAM_IDLE) @(posedge clk_fabric);
+    core_reset_shortest(1'b0);
+    begin_frame(name, 0);
+    host_hold = 1'b0;
+    wait_frame_done();
+    wait_host_idle();
+  endtask
+
+  // Each case runs as a train of frames in which the host sends the next
+  // configuration as soon as it owes no answer, so that it is parked while the
+  // open frame still makes requests. At most one configuration is ahead of
+  // the open frame. The first parked configuration is followed by a status
+  // query and a packet of unknown type, which count for the open frame.
+  task automatic config_ahead_train(input string name, input int frames);
+    begin_frame(name, 0);
+    for (int i = 1; i < frames; i++) begin
+      while (ahead_queued || !host_owes_nothing()) @(posedge clk_fabric);
+      send_config_ahead();
+      if (i == 1) begin
+        send_query();
+        send_unknown_packet();
+      end
+    end
+    watch(20000 + longint'(expect_mbs) * cycles_per_mb_limit, {"frame done of the last frame of ", name});
+    while (ahead_queued || !frame_done_seen) @(posedge clk_fabric);
+    wait_host_idle();
+  endtask
+
+  task automatic test_config_ahead();
+    int done_before;
+    foreach (case_names[i]) begin
+      done_before = frames_done;
+      config_ahead_train(case_names[i], 3);
+      if (frames_done - done_before != 3)
+        fail($sformatf("%0d frame done statuses for 3 frames of %s", frames_done - done_before, case_names[i]));
+    end
+    note($sformatf("%0d requests made and answered while the next configuration was parked", parked_requests));
+    if (parked_requests == 0) fail("no request came while a configuration was parked");
   endtask
 
   task automatic test_fabric_reset();
@@ -1504,6 +1740,15 @@ module harissa_idec_tb #(
       ready_low_percent = 20;
       cmp_gap_percent = 20;
       alpha_gap_percent = 20;
+    end else if (test_name == "short_core_reset") begin
+      list = "alpha_horizontal_64x32";
+      ready_low_percent = 20;
+      cmp_gap_percent = 20;
+      alpha_gap_percent = 20;
+    end else if (test_name == "config_ahead") begin
+      list = "parts4_48x80,alpha_horizontal_64x32";
+      answer_delay_max = 100;
+      ready_low_percent = 10;
     end else if (test_name == "late_answer") begin
       list = {"simple_64x32,noise_48x32_q20,skip_128x64,mixed_64x64_seg4,err_part_table,parts2_32x48,",
               "alpha_horizontal_64x32,alpha_vertical_48x32,mid0_32x64,parts2_32x48,skiprow0_64x32,parts4_48x80"};
@@ -1550,6 +1795,10 @@ module harissa_idec_tb #(
       test_core_reset();
     else if (test_name == "fabric_reset")
       test_fabric_reset();
+    else if (test_name == "short_core_reset")
+      test_short_core_reset();
+    else if (test_name == "config_ahead")
+      test_config_ahead();
     else if (test_name == "late_answer")
       test_late_answer();
     else
