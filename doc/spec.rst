@@ -291,7 +291,10 @@ clears the three FIFOs through a request and acknowledge handshake: the side
 that enters reset closes its ports and freezes its FIFO halves, the pointers
 clear on both sides only once both have acknowledged, and the ports reopen
 when both sides are out of reset. The held request also stretches a reset
-pulse that is too short for the other clock to see.
+pulse that is too short for the other clock to see. ``rst_core_n`` has a
+second two-flop synchroniser in the fabric domain, which closes the fabric
+ports and starts the exchange two fabric cycles after the pin falls, because
+the core's request only crosses after a short core reset has ended.
 
 .. list-table:: A reset of one domain alone, in mid-traffic
    :header-rows: 1

@@ -64,15 +64,33 @@ checked apart. Sign-off runs it once per entry of ``design.json``.
      - errors 1 to 3, each followed by a good frame; short partitions
      - error codes, the warning bit, unknown packets
    * - ``test=core_reset``
-     - resets during an answer and during a stalled packet, a one-cycle
-       pulse
+     - resets during an answer and during a stalled packet, a pulse of the
+       shortest legal width
      - held beat, abort beat, reset status, first-cycle access (R3, R4)
    * - ``test=fabric_reset``
      - the same with the fabric reset
      - streams stop, no frame done for the aborted frame (R4)
+   * - ``test=short_core_reset``
+     - core reset pulses of the shortest legal width (4 ns), after a frame
+       and in mid-frame, with the next configuration offered in the first
+       fabric cycle after the pin rises
+     - the beat waits for the FIFO clear and its frame decodes
+   * - ``test=config_ahead``
+     - trains of three frames, each next configuration sent as soon as the
+       host owes no answer; a status query and an unknown packet behind the
+       first one
+     - answers pass a parked configuration, one configuration ahead, the
+       parked frame's cycle count
    * - ``test=backpressure``
      - 75% ``tready`` low, slow answers, gappy input
      - flow control
+
+For every reset, power-up included, the bench also checks the closing edges
+of the interface specification: from the second ``clk_fabric`` edge after a
+reset pin falls, both inputs' ``tready`` (and for ``rst_fabric_n`` the pixel
+``tvalid``) are low, and after a legal ``rst_core_n`` pulse they stay low for
+six more edges after it rises. The simulation has no metastability, so the
+one-edge-later case of the specification is not exercised.
 
 Each check of the bench was seen to fail on a bad input (a corrupted,
 missing or extra beat, a dropped ``tvalid``, a wrong status field, a missing
