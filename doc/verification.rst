@@ -76,11 +76,13 @@ checked apart. Sign-off runs it once per entry of ``design.json``.
        fabric cycle after the pin rises
      - the beat waits for the FIFO clear and its frame decodes
    * - ``test=config_ahead``
-     - trains of three frames, each next configuration sent as soon as the
-       host owes no answer; a status query and an unknown packet behind the
-       first one
+     - trains of three frames (4 partitions, error 1 with alpha, alpha), each
+       next configuration sent as soon as the host owes no answer; a status
+       query and an unknown packet behind the first one; a core reset with a
+       configuration parked
      - answers pass a parked configuration, one configuration ahead, the
-       parked frame's cycle count
+       parked frame's cycle count, the alpha drain stopping at a parked
+       frame's plane, two planes owed at a reset
    * - ``test=backpressure``
      - 75% ``tready`` low, slow answers, gappy input
      - flow control

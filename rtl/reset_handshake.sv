@@ -2,9 +2,8 @@
 // Either reset starts one four-phase exchange. The fabric raises fabric_clear, the core
 // acknowledges once it is frozen and out of its own reset, and each side clears its FIFO
 // pointers only while the other side is frozen. The fabric releases once neither side is in
-// reset and the acknowledge is up, and reopens its ports when the core has dropped it.
-// rst_core_n also has a synchroniser of its own on the fabric side, which closes the fabric
-// ports and starts the exchange before the core's request can cross.
+// reset and the acknowledge is up, and reopens its ports when the core has dropped it, while
+// a fabric-side synchroniser of rst_core_n closes them before the core's request can cross.
 module reset_handshake (
   input  logic core_clk,
   input  logic fabric_clk,
@@ -135,9 +134,9 @@ module reset_handshake (
   assign fabric_restart = fabric_local | fabric_seen_q;
 
   // The core's request crosses three core and two fabric flops, so a short core reset has ended before it
-  // arrives. The pin's own synchroniser closes the ports two fabric cycles after the pin falls instead, and
-  // starts the exchange from RUN, and CLEARED waits for it as for the request. A pin seen in RELEASE, too late
-  // for the exchange in progress, waits in core_pin_seen_q to start the next one.
+  // arrives. The pin's own synchroniser closes the ports two fabric cycles after the pin falls instead and
+  // starts the exchange from RUN, and CLEARED waits for it as it does for the request. A pin seen in
+  // RELEASE, too late for the exchange in progress, waits in core_pin_seen_q to start the next one.
   assign core_pin_reset = ~core_pin_n_sync;
   assign core_pending   = core_request_sync | core_pin_reset | core_pin_seen_q;
 

@@ -590,6 +590,14 @@ module harissa_idec_tb #(
     while (cmp_state == STREAM_OFFERED) @(posedge clk_fabric);
   endtask
 
+  // A reset loses a parked configuration with the open frame.
+  function automatic void forget_ahead();
+    ahead_queued = 1'b0;
+    ahead_taken = 1'b0;
+    ahead_opened = 1'b0;
+    ahead_untaken = 1'b0;
+  endfunction
+
   task automatic core_reset_fall(input string width);
     if (reset_status_due) fail("core reset planned before the previous reset status");
     reset_window = WINDOW_CORE;
@@ -602,6 +610,7 @@ module harissa_idec_tb #(
     reset_grace = CORE_RESET_GRACE;
     reset_quiet_last = -1;
     flush_answers();
+    forget_ahead();
 
     // The rest of an open answer waits until the port has closed, so that it
     // is seen by the engine as the tail of a packet cut by the reset.
@@ -674,6 +683,7 @@ module harissa_idec_tb #(
     reset_quiet_last = -1;
     fabric_window_checks = 1'b1;
     flush_answers();
+    forget_ahead();
     control_queue.delete();
     fabric_resets++;
 
@@ -1467,7 +1477,8 @@ module harissa_idec_tb #(
   endtask
 
   task automatic test_config_ahead();
-    int done_before;
+    string name;
+    int    done_before;
     foreach (case_names[i]) begin
       done_before = frames_done;
       config_ahead_train(case_names[i], 3);
@@ -1476,6 +1487,22 @@ module harissa_idec_tb #(
     end
     note($sformatf("%0d requests made and answered while the next configuration was parked", parked_requests));
     if (parked_requests == 0) fail("no request came while a configuration was parked");
+
+    // A core reset in mid-frame with the next configuration parked loses
+    // both frames and both alpha planes, and the frame after decodes.
+    name = case_at(case_names.size() - 1);
+    begin_frame(name, 0);
+    while (!host_owes_nothing()) @(posedge clk_fabric);
+    send_config_ahead();
+    while (!ahead_taken) @(posedge clk_fabric);
+    wait_beats(expect_beats / 3);
+    hold_host();
+    while (cmp_state != STREAM_IDLE) @(posedge clk_fabric);
+    core_reset(40, 1'b0);
+    host_hold = 1'b0;
+    wait_reset_status();
+    wait_host_idle();
+    run_frame(name, 0);
   endtask
 
   task automatic test_fabric_reset();
@@ -1746,7 +1773,7 @@ module harissa_idec_tb #(
       cmp_gap_percent = 20;
       alpha_gap_percent = 20;
     end else if (test_name == "config_ahead") begin
-      list = "parts4_48x80,alpha_horizontal_64x32";
+      list = "parts4_48x80,err_start_code_alpha,alpha_horizontal_64x32";
       answer_delay_max = 100;
       ready_low_percent = 10;
     end else if (test_name == "late_answer") begin
