@@ -102,11 +102,13 @@
    "+test=header_errors",
    "+test=core_reset",
    "+test=fabric_reset",
+   "+test=short_core_reset",
    "+test=late_answer",
-   "+test=backpressure",
-   "+test=tall",
-   "+test=first_warning",
-   "+test=one_byte"
+    "+test=backpressure",
+    "+test=config_ahead",
+    "+test=tall",
+    "+test=first_warning",
+    "+test=one_byte"
   ]
  },
  "spec": "doc/spec.rst",
