@@ -102,7 +102,7 @@
    "+test=header_errors",
    "+test=core_reset",
    "+test=fabric_reset",
-   "+test=late_answer",
+   "+test=late_answer,token_requests",
    "+test=backpressure"
   ]
  },

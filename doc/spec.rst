@@ -327,7 +327,9 @@ Clock gates
 ~~~~~~~~~~~
 
 A unit's gate is open in a cycle when the unit holds work or an input offers
-it work, and while ``rst`` is high. In every other cycle it is closed. Between
+it work, and while ``rst`` is high. In every other cycle it is closed. A
+valid output that waits also holds its own unit's gate open, because the
+receiver may take it in any cycle and the unit must see that handshake. Between
 frames, from the time the frame done status leaves the engine until the next
 configuration packet is taken, and with no reset running, the gates of the
 token decoder, transform, reconstruction, loop filter and alpha unfilter are
@@ -346,8 +348,8 @@ frame starts or a reset.
      - the decoder is not idle, its coefficient FIFO holds an entry, an MB
        record or an answer beat waits, an above-context write, a
        dequantisation or a partition start is under way, or one of
-       ``frame_start``, ``prob_wr_valid``, ``mode_valid`` and
-       ``tok_data_valid`` is high
+       ``frame_start``, ``prob_wr_valid``, ``mode_valid``,
+       ``tok_data_valid`` and ``tok_req_valid`` is high
    * - loop filter
      - the sequencer is not idle, an emit waits, or ``mb_done_valid`` or
        ``strip_free`` is high

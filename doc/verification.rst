@@ -20,7 +20,9 @@ Top-level bench
 this specification only. It models the host, answers every request after a
 random delay, applies back-pressure, and compares every kept pixel byte,
 ``tkeep``, ``tuser`` and ``tlast`` with the vectors; status packets are
-checked apart. Sign-off runs it once per entry of ``design.json``.
+checked apart. Sign-off runs it once per entry of ``design.json``. Sign-off
+allows twelve runs, so an entry may chain tests
+(``+test=late_answer,token_requests``), each with its own settings and cases.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +58,12 @@ checked apart. Sign-off runs it once per entry of ``design.json``.
        end (a token refill and a prefetch the last MBs do not need), sent
        late with the old frame number, then the next frame
      - stale answers are dropped and the next frame decodes exactly (R15)
+   * - ``test=token_requests``
+     - 2, 4 and 8 partitions answered 0 to 200 fabric cycles late while the
+       pixel port stops for 100 to 600 cycles; a two-row frame of skipped
+       MBs sent again and again, answers 128 cycles late, ``tready`` high one
+       cycle in ten (run after ``late_answer``)
+     - no token tag is requested again before the last beat of its answer
    * - ``test=mode_bins``
      - 256 x 64 with alpha, every MB B_PRED with sixteen B_HU_PRED
        sub-blocks: 119 mode bins per MB

@@ -209,7 +209,7 @@ module token_decoder
 
   // Inner gates take the root clock and the AND of this enable with their
   // own, so no gate is clocked by another and the tree has one gate level.
-  assign unit_enable = busy | frame_start | prob_wr_valid | tok_data_valid | mode_valid | rst;
+  assign unit_enable = busy | frame_start | prob_wr_valid | tok_data_valid | mode_valid | tok_req_valid | rst;
 
   clock_gate u_clock_gate (
     .clk     (clk),
@@ -360,6 +360,13 @@ module token_decoder
 
   // Every answer has room reserved, so answers are always taken.
   assign tok_data_ready = 1'b1;
+
+  // The parser may take a request in any cycle while it is valid, so the
+  // valid request keeps this unit's clock running until the buffer has seen
+  // the handshake. Every output handshake must fall in a clocked cycle.
+  assert property (@(posedge clk) disable iff (rst) tok_req_valid && tok_req_ready |-> unit_enable);
+  assert property (@(posedge clk) disable iff (rst) coef_valid && coef_ready |-> unit_enable);
+  assert property (@(posedge clk) disable iff (rst) info_valid && info_ready |-> unit_enable);
 
   // the current buffer asks first
   logic request_from_other;

@@ -239,6 +239,13 @@ SHORT_PARTITION_CASES = [
     ('skiprow0_64x32', 'sparse', 64, 32, 44, '-q 0 -m 2', 2, 1, 0, 1),
 ]
 
+# cases for the token decoder's requests and bin rate, listed last: name,
+# content, size, seed, cwebp options, post-processing
+TOKEN_CASES = [
+    ('skipped_13x21_p2', 'sparse', 13, 21, 51, '-q 0 -m 2', 'partitions 2'),
+    ('tokens_256x64_alpha', 'noise', 256, 64, 53, '-q 96 -alpha_method 0 -alpha_filter none', 'alpha disc'),
+]
+
 
 # frames written bin by bin with the model's bool encoder
 
@@ -468,6 +475,7 @@ def main():
     made = {}
     lines = ['# name | content | cwebp options | after cwebp | expected error | expected warning']
     short_lines = []
+    token_lines = []
 
     with tempfile.TemporaryDirectory() as work:
         for name, kind, w, h, seed, options, post in CASES:
@@ -488,6 +496,10 @@ def main():
             short_lines.append('%s | %s %dx%d seed %d | %s | %s | 0 | %d'
                                % (name, kind, w, h, seed, options, after, warning))
 
+        for name, kind, w, h, seed, options, post in TOKEN_CASES:
+            made[name] = encode(work, name, kind, w, h, seed, options, post)
+            token_lines.append('%s | %s %dx%d seed %d | %s | %s | 0 | 0' % (name, kind, w, h, seed, options, post))
+
     name, w, h, method, kind, seed = MODE_BINS_CASE
     plane = alpha_plane(kind, w, h, seed)
     chunk = bytes([method << 2]) + alpha_filters.apply_filter(method, plane, w, h)
@@ -500,7 +512,7 @@ def main():
     for name, source, description, error, warning in PATCHED_CASES:
         made[name] = patch(made[source], name)
         lines.append('%s | from %s | - | %s | %d | %d' % (name, source, description, error, warning))
-    lines += short_lines
+    lines += short_lines + token_lines
 
     for name, data in made.items():
         with open(os.path.join(args.out, name + '.webp'), 'wb') as handle:

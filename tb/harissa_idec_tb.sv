@@ -52,6 +52,9 @@ module harissa_idec_tb #(
   localparam int HOLD_CYCLES  = 3000;
   localparam int STALL_CYCLES = 300;
 
+  // frames of the last case of test=token_requests
+  localparam int TOKEN_REPEATS = 8;
+
   // Both resets are asserted from time 0, ahead of the first clock edge.
   logic          clk_core = 1'b0;
   logic          clk_fabric = 1'b0;
@@ -631,6 +634,14 @@ module harissa_idec_tb #(
       stale_after_request = 1'b0;
     end
 
+    // A token tag has one request outstanding, until the last beat of its answer.
+    if (tag != 8'd0) begin
+      foreach (owed_requests[i])
+        if (owed_requests[i][15:8] == tag && owed_requests[i][31:24] == number)
+          fail($sformatf("token request for %0d bytes at %0d with tag %0d while the tag's request for %0d bytes at %0d is unanswered",
+                         length, offset, tag, owed_requests[i][23:16], owed_requests[i][63:32]));
+    end
+
     if (frame_requests == 0) first_request = data[63:0];
     last_request = data[63:0];
     frame_requests++;
@@ -879,7 +890,21 @@ module harissa_idec_tb #(
     end
   end
 
-  // pixel back-pressure
+  // pixel back-pressure, and stops of 100 to 600 fabric cycles while pixel_stretches is set
+  bit pixel_stretches = 1'b0;
+
+  initial begin
+    forever begin
+      @(posedge clk_fabric);
+      if (pixel_stretches) begin
+        pixel_hold = 1'b1;
+        repeat ($urandom_range(600, 100)) @(posedge clk_fabric);
+        pixel_hold = 1'b0;
+        repeat ($urandom_range(200, 20)) @(posedge clk_fabric);
+      end
+    end
+  end
+
   always @(posedge clk_fabric) begin
     if (pixel_hold)
       m_axis_pix_tready <= 1'b0;
@@ -1452,18 +1477,34 @@ module harissa_idec_tb #(
     token_request_owed(case_at(10), 1'b0, case_at(11));
   endtask
 
-  // main sequence
-  initial begin
-    string list;
-    int    seed;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    void'($value$plusargs("vectors=%s", vector_dir));
-    if (vector_dir.len() > 0 && vector_dir[vector_dir.len() - 1] != 8'h2f) vector_dir = {vector_dir, "/"};
-    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-    trace = $test$plusargs("trace");
-    void'($value$plusargs("idle_gap=%d", idle_gap));
+  // Frames of two, four and eight token partitions, answered 0 to 200 fabric
+  // cycles late, while the pixel port stops for long stretches. take_request
+  // fails a token request whose tag has one unanswered. A stop lets the
+  // token decoder finish and drain while its last request waits behind
+  // another, most often in the last case, whose two rows of skipped MBs take
+  // few cycles, so that case is sent again. It is then sent again and again
+  // with every answer 128 fabric cycles late and the pixel port ready one
+  // cycle in ten, where at LANES = 8 the frame used to stop.
+  task automatic test_token_requests();
+    pixel_stretches = 1'b1;
+    foreach (case_names[i]) run_frame(case_names[i], 0);
+    repeat (TOKEN_REPEATS) run_frame(case_names[case_names.size() - 1], 0);
+    pixel_stretches = 1'b0;
+    answer_delay_min = 128;
+    answer_delay_max = 128;
+    ready_low_percent = 90;
+    repeat (TOKEN_REPEATS) run_frame(case_names[case_names.size() - 1], 0);
+  endtask
 
-    // settings and default cases of each run; +cases=A,B replaces the cases
+  // settings and default cases of each test; +cases=A,B replaces the cases
+  task automatic set_up_test();
+    string list;
+    answer_delay_min = 0;
+    answer_delay_max = 50;
+    cmp_gap_percent = 10;
+    alpha_gap_percent = 10;
+    ready_low_percent = 0;
+    cycles_per_mb_limit = 2000;
     if (test_name == "workload" || test_name == "mode_bins") begin
       list = test_name == "workload" ? "workload_256x64_alpha" : "mode_bins_256x64";
       answer_delay_max = 50;
@@ -1508,6 +1549,11 @@ module harissa_idec_tb #(
       list = {"simple_64x32,noise_48x32_q20,skip_128x64,mixed_64x64_seg4,err_part_table,parts2_32x48,",
               "alpha_horizontal_64x32,alpha_vertical_48x32,mid0_32x64,parts2_32x48,skiprow0_64x32,parts4_48x80"};
       ready_low_percent = 10;
+    end else if (test_name == "token_requests") begin
+      list = "parts2_32x48,parts4_48x80,parts8_16x160,skipped_13x21_p2";
+      answer_delay_max = 200;
+      ready_low_percent = 20;
+      cycles_per_mb_limit = 6000;
     end else if (test_name == "backpressure") begin
       list = "alpha_gradient_40x40,parts4_48x80";
       answer_delay_max = 150;
@@ -1519,23 +1565,12 @@ module harissa_idec_tb #(
       fail({"unknown test ", test_name});
     end
     void'($value$plusargs("cases=%s", list));
+    case_names.delete();
     split_cases(list);
     if (case_names.size() == 0) fail("no cases");
+  endtask
 
-    // Power-on reset, with the first configuration offered as it ends. Both
-    // pins stay low for 40 core cycles (25 fabric cycles at 1.25 ns), well
-    // past the two synchroniser flops of each domain and the FIFO clear
-    // handshake, whose request and acknowledge each cross two more flops.
-    watch(20000, "reset status after power-on");
-    repeat (40) @(posedge clk_core);
-    @(posedge clk_fabric);
-    #0.3;
-    rst_core_n = 1'b1;
-    rst_fabric_n = 1'b1;
-    reset_start_cycle = 0;
-    reset_grace = 0;
-    reset_quiet_last = fabric_cycles + 2;
-
+  task automatic run_test();
     if (test_name == "workload")
       test_workload();
     else if (test_name == "mode_bins")
@@ -1552,8 +1587,58 @@ module harissa_idec_tb #(
       test_fabric_reset();
     else if (test_name == "late_answer")
       test_late_answer();
+    else if (test_name == "token_requests")
+      test_token_requests();
     else
       test_frames(1'b0);
+  endtask
+
+  // main sequence
+  // A run may chain tests (+test=late_answer,token_requests), each with its own settings and cases.
+  initial begin
+    string tests;
+    string run_tests[$];
+    int    start;
+    int    seed;
+    if (!$value$plusargs("test=%s", tests)) tests = "workload";
+    void'($value$plusargs("vectors=%s", vector_dir));
+    if (vector_dir.len() > 0 && vector_dir[vector_dir.len() - 1] != 8'h2f) vector_dir = {vector_dir, "/"};
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("idle_gap=%d", idle_gap));
+
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == 8'h2c) begin
+        if (i > start) run_tests.push_back(tests.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    test_name = run_tests[0];
+    set_up_test();
+
+    // Power-on reset, with the first configuration offered as it ends. Both
+    // pins stay low for 40 core cycles (25 fabric cycles at 1.25 ns), well
+    // past the two synchroniser flops of each domain and the FIFO clear
+    // handshake, whose request and acknowledge each cross two more flops.
+    watch(20000, "reset status after power-on");
+    repeat (40) @(posedge clk_core);
+    @(posedge clk_fabric);
+    #0.3;
+    rst_core_n = 1'b1;
+    rst_fabric_n = 1'b1;
+    reset_start_cycle = 0;
+    reset_grace = 0;
+    reset_quiet_last = fabric_cycles + 2;
+
+    foreach (run_tests[i]) begin
+      if (i != 0) begin
+        wait_host_idle();
+        test_name = run_tests[i];
+        set_up_test();
+      end
+      run_test();
+    end
     finish_run();
   end
 
