@@ -95,7 +95,7 @@
    "+test=workload",
    "+test=mode_bins",
    "+test=modes",
-   "+test=partitions",
+   "+test=partitions,token_rate",
    "+test=wide",
    "+test=alpha_methods",
    "+test=alpha_recovery",

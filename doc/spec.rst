@@ -557,6 +557,18 @@ parser writes one context at a time: ``prob_wr_valid``, ``prob_wr_addr[6:0]``
 (type x 24 + band x 3 + context), ``prob_wr_data[87:0]`` (probability *k* in
 bits [8k+7:8k]). Writes happen only while ``cfg_valid`` is low.
 
+The probability set of the current token (eleven probabilities, 88 bits) is
+held in flops. A bin advances only when the sets of both of its successors are
+at hand, in the current set, in one of four store entries, or on the memories'
+read port, which gives one set a cycle. Each cycle the decoder lists the sets
+that the next two bins can need, in this order: this bin's two successors,
+then one or two sets of the bin after. At the first node of a token the next
+position's set (context 0) comes before the set of the block after next,
+because a token rarely ends its block there. The first listed set that is not
+at hand is read, and it lands in an entry that holds no listed set. On
+``tokens_256x64_alpha`` (about 632 bins an MB) the decoder then waits for a
+set in under 1% of its decoding cycles.
+
 It takes mode records, requests and buffers the token partitions (two buffers,
 tags 1 and 2), and decodes the 25 blocks of each MB in the format's order: Y2
 first if the MB is not B_PRED, then Y 0 to 15, U 0 to 3, V 0 to 3. Its

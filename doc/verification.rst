@@ -64,6 +64,13 @@ allows twelve runs, so an entry may chain tests
        MBs sent again and again, answers 128 cycles late, ``tready`` high one
        cycle in ten (run after ``late_answer``)
      - no token tag is requested again before the last beat of its answer
+   * - ``test=token_rate``
+     - ``tokens_256x64_alpha``, about 632 token bins an MB, answers at once,
+       ``tready`` always high (run after ``partitions``)
+     - one bin a cycle above the budget: at least 0.98 bins in each decoding
+       cycle that the transform does not hold, counted by a probe in the
+       token decoder (``make bench-lanes`` builds only); without the probe,
+       at most 25% more cycles an MB than bins
    * - ``test=mode_bins``
      - 256 x 64 with alpha, every MB B_PRED with sixteen B_HU_PRED
        sub-blocks: 119 mode bins per MB

@@ -795,14 +795,15 @@ module token_decoder
       want_address[1] = successor_address[1];
       want_valid[1]   = successor_new_token[1];
 
-      // sets of the bin after
+      // Sets of the bin after. At node 0 the next position's set goes first,
+      // because a block seldom ends at a token's first bin.
       case (node)
         4'd0: begin
-          want_address[2] = set_address(type_second, first_pos(type_second),
+          want_address[2] = set_address(plane_type, pos + 4'd1, 2'd0);
+          want_valid[2]   = pos != 4'd15;
+          want_address[3] = set_address(type_second, first_pos(type_second),
                                         block_context(block_second, left_empty, above_empty));
-          want_valid[2]   = block_after != 5'd23 && block != 5'd23;
-          want_address[3] = set_address(plane_type, pos + 4'd1, 2'd0);
-          want_valid[3]   = pos != 4'd15;
+          want_valid[3]   = block_after != 5'd23 && block != 5'd23;
         end
         4'd1: begin
           want_address[2] = set_address(plane_type, pos + 4'd2, 2'd0);

@@ -52,6 +52,12 @@ module harissa_idec_tb #(
   localparam int HOLD_CYCLES  = 3000;
   localparam int STALL_CYCLES = 300;
 
+  // Mean token bins an MB of tokens_256x64_alpha in the reference model, and
+  // the share of a bin a cycle that test=token_rate asks for.
+  localparam int TOKEN_RATE_BINS    = 632;
+  localparam int TOKEN_RATE_PERCENT = 98;
+  localparam int TOKEN_RATE_SLACK_PERCENT = 25;
+
   // frames of the last case of test=token_requests
   localparam int TOKEN_REPEATS = 8;
 
@@ -1129,6 +1135,10 @@ module harissa_idec_tb #(
   // header of the frame, over the MB steps between them, so that the
   // pipeline fill and the frame end flush are left out.
   task automatic measure_frame(output longint mb_cycles);
+    steady_core_cycles = 0;
+    steady_mb_steps = 0;
+    steady_fabric_cycles = 0;
+    steady_beats = 0;
     measure_alpha = 1'b1;
     begin_frame(case_at(0), 0);
     wait_beats(expect_beats / 3);
@@ -1166,6 +1176,33 @@ module harissa_idec_tb #(
     if (mb_cycles > budget)
       fail($sformatf("%0d core cycles an MB, over the stage budget of %0d at LANES = %0d", mb_cycles, budget,
                      lanes_reported));
+  endtask
+
+  // The case has TOKEN_RATE_BINS token bins an MB on average, every bool of
+  // its tokens counted, and the bin decoder must then set the rate at one bin
+  // a cycle. Builds with BENCH_STAGE_COUNTS count the token decoder's bins
+  // and its decoding cycles, leaving out those in which the transform holds
+  // its outputs, and ask for TOKEN_RATE_PERCENT of a bin a cycle. The MB
+  // rate seen at the ports also carries those holds, so without the probe
+  // it is held only to TOKEN_RATE_SLACK_PERCENT more cycles than bins.
+  task automatic test_token_rate();
+    longint mb_cycles;
+    int     limit;
+    token_probe = 1'b1;
+    measure_frame(mb_cycles);
+    token_probe = 1'b0;
+    limit = TOKEN_RATE_BINS * (100 + TOKEN_RATE_SLACK_PERCENT) / 100;
+    note($sformatf("token rate: %0d token bins an MB, %0d core cycles an MB, at most %0d at LANES = %0d",
+                   TOKEN_RATE_BINS, mb_cycles, limit, LANES));
+    if (mb_cycles > limit)
+      fail($sformatf("%0d core cycles an MB for %0d token bins, over %0d", mb_cycles, TOKEN_RATE_BINS, limit));
+`ifdef BENCH_STAGE_COUNTS
+    note($sformatf("token rate: %0d bins in %0d decoding cycles of the token decoder, %.3f a cycle", token_bins,
+                   token_decode_cycles, real'(token_bins) / real'(token_decode_cycles)));
+    if (token_bins * 100 < token_decode_cycles * TOKEN_RATE_PERCENT)
+      fail($sformatf("token decoder at %.3f bins a decoding cycle, under 0.%0d", real'(token_bins) / real'(token_decode_cycles),
+                     TOKEN_RATE_PERCENT));
+`endif
   endtask
 
   task automatic test_frames(input bit report);
@@ -1554,6 +1591,11 @@ module harissa_idec_tb #(
       answer_delay_max = 200;
       ready_low_percent = 20;
       cycles_per_mb_limit = 6000;
+    end else if (test_name == "token_rate") begin
+      list = "tokens_256x64_alpha";
+      answer_delay_max = 0;
+      cmp_gap_percent = 0;
+      alpha_gap_percent = 0;
     end else if (test_name == "backpressure") begin
       list = "alpha_gradient_40x40,parts4_48x80";
       answer_delay_max = 150;
@@ -1589,6 +1631,8 @@ module harissa_idec_tb #(
       test_late_answer();
     else if (test_name == "token_requests")
       test_token_requests();
+    else if (test_name == "token_rate")
+      test_token_rate();
     else
       test_frames(1'b0);
   endtask
@@ -1642,7 +1686,21 @@ module harissa_idec_tb #(
     finish_run();
   end
 
+  // token decoder probe of test=token_rate, built only by make bench-lanes
+  bit     token_probe = 1'b0;
+  longint token_bins = 0;
+  longint token_decode_cycles = 0;
+
 `ifdef BENCH_STAGE_COUNTS
+  always @(posedge clk_core) begin
+    if (token_probe) begin
+      token_bins += longint'(dut.u_token.advance);
+      token_decode_cycles += longint'(dut.u_token.state == 3'd4 && dut.u_token.fifo_room
+                                      && (dut.u_token.info_room || dut.u_token.info_sent
+                                          || dut.u_token.block != 5'd23));
+    end
+  end
+
   // Unit cycle counts per MB, built only by make bench-lanes. They cover the
   // window that mb_cycles measures. The MB buffers are timed from the start of
   // reconstruction and from its first tile-store write to the packer's
