@@ -95,20 +95,15 @@
    "+test=workload",
    "+test=mode_bins",
    "+test=modes",
-   "+test=partitions",
-   "+test=wide",
+   "+test=partitions,token_rate",
+   "+test=wide,tall",
    "+test=alpha_methods",
    "+test=alpha_recovery",
-   "+test=header_errors",
-   "+test=core_reset",
+   "+test=header_errors,first_warning,one_byte",
+   "+test=core_reset,short_core_reset",
    "+test=fabric_reset",
-   "+test=short_core_reset",
-   "+test=late_answer",
-    "+test=backpressure",
-    "+test=config_ahead",
-    "+test=tall",
-    "+test=first_warning",
-    "+test=one_byte"
+   "+test=late_answer,token_requests",
+   "+test=backpressure,config_ahead"
   ]
  },
  "spec": "doc/spec.rst",

@@ -330,7 +330,9 @@ Clock gates
 ~~~~~~~~~~~
 
 A unit's gate is open in a cycle when the unit holds work or an input offers
-it work, and while ``rst`` is high. In every other cycle it is closed. Between
+it work, and while ``rst`` is high. In every other cycle it is closed. A
+valid output that waits also holds its own unit's gate open, because the
+receiver may take it in any cycle and the unit must see that handshake. Between
 frames, from the time the frame done status leaves the engine until the next
 configuration packet is taken, and with no reset running, the gates of the
 token decoder, transform, reconstruction, loop filter and alpha unfilter are
@@ -349,8 +351,8 @@ frame starts or a reset.
      - the decoder is not idle, its coefficient FIFO holds an entry, an MB
        record or an answer beat waits, an above-context write, a
        dequantisation or a partition start is under way, or one of
-       ``frame_start``, ``prob_wr_valid``, ``mode_valid`` and
-       ``tok_data_valid`` is high
+       ``frame_start``, ``prob_wr_valid``, ``mode_valid``,
+       ``tok_data_valid`` and ``tok_req_valid`` is high
    * - loop filter
      - the sequencer is not idle, an emit waits, or ``mb_done_valid`` or
        ``strip_free`` is high
@@ -569,6 +571,18 @@ Token decoder
 parser writes one context at a time: ``prob_wr_valid``, ``prob_wr_addr[6:0]``
 (type x 24 + band x 3 + context), ``prob_wr_data[87:0]`` (probability *k* in
 bits [8k+7:8k]). Writes happen only while ``cfg_valid`` is low.
+
+The probability set of the current token (eleven probabilities, 88 bits) is
+held in flops. A bin advances only when the sets of both of its successors are
+at hand, in the current set, in one of four store entries, or on the memories'
+read port, which gives one set a cycle. Each cycle the decoder lists the sets
+that the next two bins can need, in this order: this bin's two successors,
+then one or two sets of the bin after. At the first node of a token the next
+position's set (context 0) comes before the set of the block after next,
+because a token rarely ends its block there. The first listed set that is not
+at hand is read, and it lands in an entry that holds no listed set. On
+``tokens_256x64_alpha`` (about 632 bins an MB) the decoder then waits for a
+set in under 1% of its decoding cycles.
 
 It takes mode records, requests and buffers the token partitions (two buffers,
 tags 1 and 2), and decodes the 25 blocks of each MB in the format's order: Y2
