@@ -495,6 +495,9 @@ report_corner_slack $slack_report "after setup repair"
 # Setup repair splits and resizes loads, and can leave a net over its slew
 # limit, so electrical repair runs again ahead of hold repair.
 repair_design
+# the bin loops' cells back to SLVT after setup and electrical repair, ahead of hold repair
+source flow/bin_loops.tcl
+bin_loops_to_slvt
 # Hold repair may use the kit's delay cells, which the blanket rule on
 # fractional drives also bars. Each does the work of two or three BUFx2, and
 # a trial on run 10's tree needed 2,537 buffers with them against 5,604

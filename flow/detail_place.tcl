@@ -67,6 +67,11 @@ foreach setting {TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT} {
   repair_tie_fanout -max_fanout 8 $library/$cell/$port
 }
 
+# Repair resizes and buffers in any flavour, so the bin loops' cells go back
+# to SLVT before legalisation.
+source flow/bin_loops.tcl
+bin_loops_to_slvt
+
 # Detailed placement. Mirroring waits for the clock tree stage, which runs
 # it first after reading the database (see there).
 detailed_placement

@@ -135,6 +135,9 @@ repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
 # at -6.5 ps; the margin is 30 ps, which covers both.
 set eco_setup_margin_ps 30
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $::env(REPAIR_SETUP_TNS_PCT) -max_passes $::env(REPAIR_SETUP_MAX_PASSES)
+# the bin loops' cells back to SLVT after setup repair, ahead of hold repair
+source flow/bin_loops.tcl
+bin_loops_to_slvt
 # Hold repair may use the kit's delay cells, which the blanket rule on
 # fractional drives also bars. Each does the work of two or three BUFx2, and
 # a trial on run 10's tree needed 2,537 buffers with them against 5,604

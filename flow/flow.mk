@@ -51,8 +51,8 @@ define content_stamp
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$new" ]; then echo "$$new" > $@; fi
 endef
 
-.PHONY: platform synth floorplan scan-swap pdn global-place clone-gates scan-stitch place cts global-route route eco final gds \
-  layout-images handoff flow signoff release-check eco2 ci-flow ci flow-clean stage-digests
+.PHONY: platform synth floorplan scan-swap bin-loops pdn global-place clone-gates scan-stitch place cts global-route route eco final gds \
+  layout-images bin-loop-reports handoff flow signoff release-check eco2 ci-flow ci flow-clean stage-digests
 FORCE:
 
 # run-time platform
@@ -98,14 +98,24 @@ $(FLOW_DIR)/2_1_scan_swap.odb: $(flow_stamps)/scan_swap
 	INPUT_ODB=$(FLOW_DIR)/2_floorplan.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
 	  $(openroad_python) -log $(flow_logs)/2_1_scan_swap.log flow/scan_swap.py
 
+# SLVT for the cells of both bin loops
+bin-loops: $(FLOW_DIR)/2_2_bin_loops.odb
+
+$(flow_stamps)/bin_loops: $(FLOW_DIR)/2_1_scan_swap.odb FORCE
+	$(call content_stamp,$< flow/bin_loops_vt.tcl flow/bin_loops.tcl flow/settings.mk,)
+
+$(FLOW_DIR)/2_2_bin_loops.odb: $(flow_stamps)/bin_loops
+	INPUT_ODB=$(FLOW_DIR)/2_1_scan_swap.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
+	  $(openroad_tcl) -log $(flow_logs)/2_2_bin_loops.log flow/bin_loops_vt.tcl
+
 # power grid
 pdn: $(FLOW_DIR)/3_pdn.odb
 
-$(flow_stamps)/pdn: $(FLOW_DIR)/2_1_scan_swap.odb FORCE
+$(flow_stamps)/pdn: $(FLOW_DIR)/2_2_bin_loops.odb FORCE
 	$(call content_stamp,$< flow/pdn.tcl flow/settings.mk,)
 
 $(FLOW_DIR)/3_pdn.odb: $(flow_stamps)/pdn
-	INPUT_ODB=$(FLOW_DIR)/2_1_scan_swap.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
+	INPUT_ODB=$(FLOW_DIR)/2_2_bin_loops.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
 	  $(openroad_tcl) -log $(flow_logs)/3_pdn.log flow/pdn.tcl
 
 # global placement
@@ -142,7 +152,7 @@ $(FLOW_DIR)/4_2_scan_stitch.odb: $(flow_stamps)/scan_stitch
 place: $(FLOW_DIR)/4_place.odb
 
 $(flow_stamps)/place: $(FLOW_DIR)/4_2_scan_stitch.odb FORCE
-	$(call content_stamp,$< flow/detail_place.tcl flow/layer_rc.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/bin_loops.tcl flow/detail_place.tcl flow/layer_rc.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/4_place.odb: $(flow_stamps)/place
 	INPUT_ODB=$(FLOW_DIR)/4_2_scan_stitch.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
@@ -152,7 +162,7 @@ $(FLOW_DIR)/4_place.odb: $(flow_stamps)/place
 cts: $(FLOW_DIR)/5_cts.odb
 
 $(flow_stamps)/cts: $(FLOW_DIR)/4_place.odb FORCE
-	$(call content_stamp,$< flow/cts.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/bin_loops.tcl flow/cts.tcl flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_cts.odb: $(flow_stamps)/cts
 	INPUT_ODB=$(FLOW_DIR)/4_place.odb ODB=$@ REPORTS_DIR=$(flow_reports) \
@@ -162,7 +172,7 @@ $(FLOW_DIR)/5_cts.odb: $(flow_stamps)/cts
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 
 $(flow_stamps)/global_route: $(FLOW_DIR)/5_cts.odb FORCE
-	$(call content_stamp,$< flow/global_route.tcl flow/layer_rc.tcl flow/congestion_map.py flow/png.py flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/bin_loops.tcl flow/global_route.tcl flow/layer_rc.tcl flow/congestion_map.py flow/png.py flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_1_global_route.odb: $(flow_stamps)/global_route
 	INPUT_ODB=$(FLOW_DIR)/5_cts.odb ODB=$@ REPORTS_DIR=$(flow_reports) GUIDE=$(FLOW_DIR)/route.guide \
@@ -183,7 +193,7 @@ $(FLOW_DIR)/5_2_route.odb: $(flow_stamps)/route
 eco: $(FLOW_DIR)/5_3_eco.odb
 
 $(flow_stamps)/eco: $(FLOW_DIR)/5_2_route.odb FORCE
-	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
+	$(call content_stamp,$< flow/bin_loops.tcl flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),)
 
 $(FLOW_DIR)/5_3_eco.odb: $(flow_stamps)/eco
 	INPUT_ODB=$(FLOW_DIR)/5_2_route.odb ODB=$(FLOW_DIR)/5_3_eco_guides.odb SPEF=$(FLOW_DIR)/5_3_eco_placed.spef \
@@ -210,7 +220,7 @@ ECO2 ?= auto
 eco2: $(FLOW_DIR)/5_4_eco.odb
 
 $(flow_stamps)/eco2: $(FLOW_DIR)/5_3_eco.odb FORCE
-	$(call content_stamp,$< flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),$(ECO2))
+	$(call content_stamp,$< flow/bin_loops.tcl flow/eco_guides.tcl flow/guides.tcl flow/eco.tcl flow/eco_check.tcl flow/eco_route.tcl flow/eco_route.sh flow/layer_rc.tcl flow/corners.tcl flow/flow_constraints.tcl flow/settings.mk $(FUNC_SDC),$(ECO2))
 
 $(FLOW_DIR)/5_4_eco.odb: $(flow_stamps)/eco2
 	mkdir -p $(flow_reports)/eco2
@@ -261,6 +271,19 @@ $(flow_reports)/layout_place.png: $(FLOW_DIR)/4_place.odb flow/placement_image.p
 $(flow_reports)/layout_final.png: $(FLOW_DIR)/6_final.gds flow/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png=$@ -rd layers=$(PLATFORM_DIR)/KLayout/asap7.lyp -r flow/layout_image.py
 
+# Delay of each bin loop at SS against its placed target, on the placed and
+# the final database. A report beside sign-off, which does not measure it:
+# it fails only when it cannot time a loop.
+bin-loop-reports: $(flow_reports)/bin_loops_place.rpt $(flow_reports)/bin_loops_final.rpt
+
+$(flow_reports)/bin_loops_place.rpt: $(FLOW_DIR)/4_place.odb flow/bin_loop_report.tcl flow/bin_loops.tcl flow/layer_rc.tcl $(FUNC_SDC)
+	LOOP_ODB=$< LOOP_SPEF= LOOP_REPORT=$@ \
+	  $(openroad_tcl) -log $(flow_logs)/bin_loops_place.log flow/bin_loop_report.tcl || { rm -f $@; exit 1; }
+
+$(flow_reports)/bin_loops_final.rpt: $(FLOW_DIR)/6_final.odb flow/bin_loop_report.tcl flow/bin_loops.tcl $(FUNC_SDC)
+	LOOP_ODB=$< LOOP_SPEF=$(FLOW_DIR)/6_final.spef LOOP_REPORT=$@ \
+	  $(openroad_tcl) -log $(flow_logs)/bin_loops_final.log flow/bin_loop_report.tcl || { rm -f $@; exit 1; }
+
 # hand-off views: netlist, SDC by mode, SPEF and timing model per corner,
 # abstract, pin order and GDS. Each text view starts with a line that names
 # the commit and run that made it, and the manifest lists every view's hash.
@@ -297,6 +320,7 @@ signoff: flow
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) own-checks CHECK_NETLIST=$(FLOW_DIR)/6_final.v CHECK_SCAN_DESIGN=$(FLOW_DIR)/6_final.odb \
 	  CHECK_PLACED_ODB=$(FLOW_DIR)/4_place.odb CHECK_CLOCK_ODB=$(FLOW_DIR)/6_final.odb || status=1; \
+	$(MAKE) bin-loop-reports || status=1; \
 	$(MAKE) stage-digests || status=1; \
 	exit $$status
 

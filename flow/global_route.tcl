@@ -34,6 +34,9 @@ report_corner_slack $slack_report "after global route"
 # estimate. Moved and added cells are legalised and their nets routed again.
 repair_design
 repair_timing -setup -repair_tns $::env(REPAIR_SETUP_TNS_PCT) -max_passes $::env(REPAIR_SETUP_MAX_PASSES)
+# the bin loops' cells back to SLVT after setup repair, ahead of hold repair
+source flow/bin_loops.tcl
+bin_loops_to_slvt
 # Hold repair may use the kit's delay cells, which the blanket rule on
 # fractional drives also bars. Each does the work of two or three BUFx2, and
 # a trial on run 10's tree needed 2,537 buffers with them against 5,604

@@ -26,7 +26,7 @@ fi
 echo "1_synth.v $(sha256sum "$flow_dir/1_synth.v" | cut -c1-64)" >> "$out"
 
 # stage databases in flow order; the second ECO pass runs only when needed
-for stage in 2_floorplan 2_1_scan_swap 3_pdn 4_1_global_place 4_1_1_clone_gates 4_2_scan_stitch \
+for stage in 2_floorplan 2_1_scan_swap 2_2_bin_loops 3_pdn 4_1_global_place 4_1_1_clone_gates 4_2_scan_stitch \
              4_place 5_cts 5_1_global_route 5_2_route 5_3_eco 5_4_eco 6_final; do
   odb=$flow_dir/$stage.odb
   if [ ! -f "$odb" ]; then
