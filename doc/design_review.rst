@@ -91,12 +91,14 @@ under ``runs/``.
        derate and uncertainty, 29 ps left for wire.
      - serious
      - Carry-save compare beside split and range - split; both outcomes
-       normalised before the bin; SLVT; compact cluster; a per-stage budget
-       in the specification; placed target 1,050 ps; fallback of one-bin
+       normalised before the bin; every cell between the token and mode
+       loops' registers in SLVT, swapped again after each repair; no fence,
+       since the placer keeps each loop together; a per-stage budget in the
+       specification; placed target 1,050 ps; fallback of one-bin
        speculation.
-     - placed timing of the bin loop at SS in the trial-netlist run
-       (``runs/``); unit bench ``tb/unit/token`` against the model at one
-       bin per cycle
+     - ``make bin-loop-reports`` at SS on the placed and the final database
+       (missed in run 28: 1,148.2 ps and 1,109.1 ps after the clock tree);
+       unit bench ``tb/unit/token`` against the model at one bin per cycle
    * - R8
      - The floorplan sketch stacked ``intra_row`` (84 um) and the tile store
        (46.8 um) in one column of a 132 um core and walled the die from

@@ -115,7 +115,7 @@ outside the loop, so a bin never waits for input.
 
 The loop must close in 1,250 ps less 38 ps of uncertainty and 5% of derate at
 the slow corner, which leaves 1,154 ps of path. The placed target is 1,050 ps
-register to register, built in SLVT and placed as one compact cluster.
+register to register at SS.
 
 .. list-table:: Bin loop stage budget at SS (ps)
    :header-rows: 1
@@ -155,9 +155,45 @@ nodes 10 and 16, the leaf for a 1. The bin then only steers final 2:1
 multiplexers, and no symbol or sub-block boundary costs a cycle. The mode loop
 has its own budget on the same terms as the token loop: 1,154 ps of path at
 the slow corner, and a placed target of 1,050 ps register to register with
-the parser's next-state select in the last 100 ps. The bool decoder and the
-parser's successor logic are built in SLVT and placed as one compact cluster.
-The ROMs are read from flops well ahead of the bin and need no SLVT.
+the parser's next-state select in the last 100 ps.
+
+Both loops are named in ``flow/bin_loops.tcl`` by their registers, which
+the flow and the loop report share. A name that matches no flop stops both.
+
+.. list-table:: Bin loop registers
+   :header-rows: 1
+
+   * - Loop
+     - Registers
+   * - token
+     - the bin decoder's probability (``u_bin_decoder.prob``), value window,
+       range - 1 and bit count (``bool_window``, ``bool_range_m1``,
+       ``bool_count``); the walk's node, position, category, extra-bit index,
+       magnitude, first-token flag, block, block address and plane type; the
+       left and above flags; the current set and its tag
+   * - mode
+     - every flop of ``partition_bool_decoder`` (range - 1, value, filled
+       bits); ``mode_prob``; the parser's node, symbol, sub-block, running
+       and hand-off flags, left modes and above modes
+
+Every cell on a path from a loop register to a loop register's data input,
+the registers included, is swapped to its SLVT twin after the scan swap
+(stage ``bin-loops``). This covers the mode probability ROMs, whose
+addresses come from the sub-block and the left and above modes. Repair
+swaps flavours and adds buffers, so the swap runs again after placement's
+electrical repair and after the setup repair of the clock tree, global
+route and ECO stages. Hold buffers keep their flavour. The rest of the
+block is mapped from all three flavours by delay. The loops are not fenced:
+the placer keeps each one together beside its memories and its wire is a
+small part of the path (``runs/28-bin-loops.rst``).
+
+``make bin-loop-reports`` reports each loop's longest register-to-register
+path at SS, as data arrival less the launch clock's arrival with the SDC's
+derates, and the loop's worst setup slack. It is written for the placed
+database and for the final one with its extraction, and ``make signoff``
+runs it. The target is reported, not enforced. In run 28 both loops missed
+it: at placement the token loop read 1,211.7 ps and the mode loop 1,102.6 ps,
+and after the clock tree and its repair 1,148.2 ps and 1,109.1 ps.
 
 Memories
 --------

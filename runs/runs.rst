@@ -395,3 +395,15 @@ the stage was not reached.
      - 1,331 after the tree, 294 at global route, 118 and 7 in the ECO passes
      - 286.6 to 473.1 (final)
      - 186.5 (final)
+   * - 28-bin-loops
+     - 20647a7 (a) and d7c9c52 (b), ``make place`` and ``make cts``, 6 flow threads
+     - clock tree; bin loops after the tree at SS: token 1,163.2 (a) and 1,148.2 ps (b), mode 1,191.6 and 1,109.1 ps, target 1,050
+     - -0.0123 (a), -0.0012 (b), after the tree
+     - -0.137 (a), -0.002 (b)
+     - +0.0099 (a), +0.0100 (b) (FF)
+     - -
+     - -
+     - 24,022 (a), 23,914 (b) after the tree
+     - 1,337 (a), 1,518 (b) after the tree
+     - -
+     - -
