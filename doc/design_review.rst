@@ -65,8 +65,9 @@ under ``runs/``.
        acknowledged, ports reopen when both are out of reset, and the held
        request stretches short pulses.
      - bench ``test=core_reset`` and ``test=fabric_reset`` (each reset alone
-       in mid-traffic, one-cycle pulses, a transfer in the first cycle after
-       each reset); unit bench ``tb/unit/stream`` with occupancy assertions
+       in mid-traffic, pulses of the shortest legal width, a transfer in the
+       first cycle after each reset), ``test=short_core_reset``; unit bench
+       ``tb/unit/stream`` with occupancy assertions
    * - R5
      - The alpha stream had no frame delimiter: after an error at MB 40 of a
        1,024-MB frame, the rest of that frame's alpha was taken as the next

@@ -246,10 +246,14 @@ Resets
 
 ``rst_core_n`` and ``rst_fabric_n`` are active low and asynchronous at the pin.
 Each is synchronised by two flops in its own domain and used synchronously
-from there. Both must be asserted at power-up, and each must stay low for at
-least one cycle of its own clock, since a shorter pulse may be missed. The
+from there, and ``rst_core_n`` also by two flops in the fabric domain, which
+close the stream ports without waiting for the core. Both must be asserted at
+power-up. ``rst_core_n`` must stay low for at least two ``clk_fabric`` cycles
+(4 ns) and ``rst_fabric_n`` for at least one, since a shorter pulse may be
+missed or may leave the ports open after the core has gone into reset. The
 block stretches a pulse for as long as the other domain needs to see it, so
-either reset may be asserted alone at any time. The SDC bounds the wire from
+either reset may be asserted alone at any time. The interface's Resets
+section gives the edge of ``clk_fabric`` by which each port closes. The SDC bounds the wire from
 each reset pin to its synchroniser by 1,250 ps and cuts its hold check.
 
 .. list-table:: A reset of one domain alone, in mid-traffic
