@@ -613,7 +613,9 @@ Requests that meet
      - All three streams stop at once (``tvalid`` and ``tready`` low). The
        frame in progress is aborted and the core returns to idle. The reset
        status is the first packet after the reset, and no frame done status
-       is sent for the aborted frame.
+       is sent for the aborted frame. An open pixel packet ends at the
+       reset without an abort beat, also when a core reset follows before
+       the reset status.
    * - A beat offered in the first cycle after a reset ends
      - It is not taken until both domains are out of reset and the FIFOs
        have been cleared; ``tready`` stays low until then.

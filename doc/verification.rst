@@ -83,8 +83,12 @@ allows twelve runs, so an entry may chain tests
        shortest legal width
      - held beat, abort beat, reset status, first-cycle access (R3, R4)
    * - ``test=fabric_reset``
-     - the same with the fabric reset
-     - streams stop, no frame done for the aborted frame (R4)
+     - the same with the fabric reset; a fabric reset with a pixel packet
+       open, and a core reset falling 1, 3 and 5 edges after
+       ``rst_fabric_n`` rises, while the ports are still closed
+     - streams stop, no frame done for the aborted frame (R4); no abort
+       beat for a packet that the fabric reset has closed, and one reset
+       status that reports both resets
    * - ``test=short_core_reset``
      - core reset pulses of the shortest legal width (4 ns), after a frame
        and in mid-frame, with the next configuration offered in the first

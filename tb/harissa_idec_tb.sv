@@ -914,10 +914,10 @@ module harissa_idec_tb #(
     if (user[3] === 1'b1) begin
       if (user !== 4'b1000 || last !== 1'b1 || keep !== 16'h0000)
         fail($sformatf("malformed abort beat: tkeep %h tuser %b tlast %b", keep, user, last));
-      if (reset_window != WINDOW_CORE)
-        fail("abort beat without a core reset");
       if (!in_packet)
         fail("abort beat outside a packet");
+      if (reset_window != WINDOW_CORE)
+        fail("abort beat without a core reset");
       in_packet = 1'b0;
       abort_seen = 1'b1;
       return;
@@ -1595,6 +1595,40 @@ module harissa_idec_tb #(
     wait_reset_status();
     wait_host_idle();
     run_frame(name, 0);
+
+    // core reset pin falling 1, 3 and 5 edges after rst_fabric_n rises
+    for (int delay = 1; delay <= 5; delay += 2)
+      core_reset_in_fabric_clear(name, delay);
+    run_frame(name, 0);
+  endtask
+
+  // A fabric reset comes with a pixel packet open and a beat without tlast
+  // presented, and rst_core_n falls delay edges after rst_fabric_n rises,
+  // while the ports are still closed. The fabric reset has already closed
+  // the packet, so no abort beat may follow, and the one reset status
+  // reports both resets.
+  task automatic core_reset_in_fabric_clear(input string name, input int delay);
+    begin_frame(name, 0);
+    forever begin
+      stall_open_packet(1'b0);
+      if (pix_last === 1'b0) break;
+      pixel_hold = 1'b0;
+      @(posedge clk_fabric);
+    end
+    fabric_reset(20);
+    repeat (delay) @(posedge clk_fabric);
+    #0.3;
+    if (s_axis_cmp_tready !== 1'b0 || s_axis_alpha_tready !== 1'b0 || m_axis_pix_tvalid !== 1'b0)
+      fail($sformatf("ports open %0d edges after rst_fabric_n rose, before the planned core reset", delay));
+    note($sformatf("core reset for 40 core cycles at fabric cycle %0d, %0d edges after rst_fabric_n rose",
+                   fabric_cycles, delay));
+    reset_expect_core = 1'b1;
+    rst_core_n = 1'b0;
+    repeat (40) @(posedge clk_core);
+    #0.2;
+    core_reset_rise(1'b0);
+    wait_reset_status();
+    wait_host_idle();
   endtask
 
   // A bad frame with alpha, a good one, a plane cut to a third, and the good one again.
