@@ -383,6 +383,48 @@ draw. With the per-row request copies of a649676, the check passed in the
 CI dry run of 1934bab and in both ``make signoff`` runs 12 and 13, with the
 same two survivors.
 
+At commit 3f4cc43 the check catches 29 of 30 mutants over all modules (one
+more proved equivalent) and 18 of 20 in control logic. Mutant 90 dropped the
+fabric reset of the pixel egress's open-packet flag. The ``fabric_reset``
+run catches it with a fabric reset that cuts a pixel packet, after which
+``rst_core_n`` falls 1, 3 or 5 edges after ``rst_fabric_n`` rises, while the
+ports are still closed. The core reset event then comes before any beat, and
+the mutant sends an abort beat for the packet that the fabric reset has
+already closed ("stream still active during a fabric reset").
+
+Three survivors remain, and none of them shows at the ports with the default
+of two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - 94, loop filter sequencer, ``state != IDLE`` in ``busy`` stuck at 1
+     - The gate held open while idle, as above; the gating checks fail on
+       it in all five runs.
+   * - 102, token buffer, ``dropping`` stuck at 0 in the gate of slot 0
+     - Dropped beats load the slot, as above; the gating check fails on it
+       in ``partitions``.
+   * - 5, alpha unfilter, ``~write_pending_q`` stuck at 1 in ``hand_over``
+     - The MB is handed over in the third cycle of ``ALPHA_MB_END`` although
+       its last tile word still waits. With two lanes the loop filter asks
+       for the tile store only in the second pass of a program cycle, so
+       never in two cycles in a row, and reconstruction has a word at most
+       every 16 cycles. The last alpha word is therefore granted by that
+       third cycle, and the mutant hands over in the cycle of the grant, one
+       cycle early, with the word written to its own buffer. From four lanes
+       on the filter can hold the store longer, and at LANES = 8 the
+       ``partitions`` run fails on the mutant (byte 8 of an alpha row is
+       0xcc, expected 0xac).
+
+For each of the three, the mutant bench gave the same handshakes, in the same
+cycles and with the same data, at all three ports as the unmutated design in
+``partitions``, where mutant 5 hands over early twice. For 94 and 102 this
+also held in ``late_answer``, ``modes`` and ``core_reset``, and for 5 in
+``alpha_methods`` and ``alpha_recovery``. Sign-off runs only the design's
+default of two lanes, so it counts all three as survivors.
+
 Coverage
 --------
 

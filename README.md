@@ -120,7 +120,7 @@ otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 | Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +303.0 ps at SS on the line-buffer paths (`make line-buffer-slack` on run 27's final database; +281.4 ps in run 17) | own check; run 27 |
 | Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (993 to 1,068 flops) | own checks |
 | Withdrawn 256x256 shape | no instance | none in 20 inputs: netlists, databases, the run-time platform | own check |
-| Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 17 of 20 in control logic (85%, bar 70%); survivors 93 and 100 as before, and 90 (the pixel egress's reset of its open-packet flag), which no test catches yet | sign-off mutants |
+| Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 18 of 20 in control logic (90%, bar 70%); survivors 5, 94 and 102, which no port shows at the default of two lanes (`doc/verification.rst`) | sign-off mutants |
 | Coverage | 90% of lines and branches | 97.0% of lines, 95.3% of branches | sign-off coverage |
 
 ## RTL freeze
@@ -186,9 +186,6 @@ with its reason:
   write data (+80.5 ps); its addresses read +33.4 ps. These are the set
   reads in front of the bin loop, which the architecture fixes, so they
   were not registered.
-- Mutant 90 survives: the pixel egress's reset of its open-packet flag.
-  A case that would catch it needs a core reset after a fabric reset in
-  mid-packet and before the next pixel beat; not written yet.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps for
   the core clock (own check): 286.6 to 473.1 ps and 186.5 ps at SS in run
   27 (run 23: 332.2 to 480.5 ps, 148.3 ps). The fourth and last attempt
