@@ -310,9 +310,9 @@ The check at commit 728b3e8 passed again, with two new survivors. One let the
 alpha unfilter hand an MB over while its last tile word still waited for the
 tile store, so the packer could read a stale word; it was not caught because
 the bench's alpha planes were flat where that word lies. The case
-``alpha_ramp_256x128`` in the ``partitions`` run now catches it (on 14 of 16
-bench seeds, the sign-off seed among them, since it depends on tile-store
-timing). The other held the token decoder's clock gate open while idle; its
+``alpha_ramp_256x128`` in the ``partitions`` run caught it then (on 14 of 16
+bench seeds, since it depends on tile-store timing). At the current RTL it
+catches it at LANES = 8 only (mutant 5 below). The other held the token decoder's clock gate open while idle; its
 port outputs and the token decoder's own outputs were identical to the
 unmutated design over 33 runs, so it was given no test. That is simulation
 evidence, not a proof.
