@@ -266,9 +266,10 @@ and Debian's `webp` package (cwebp and dwebp) for the test images.
 | `make place` | the flow through placement |
 | `make route`, `make eco`, `make eco2`, `make gds` | the flow after placement: clock tree, routing, the ECO on the routed database and its second pass (run only when the first leaves a violation; `ECO2=always` forces it), GDS |
 | `make handoff HANDOFF_RUN=NN` | the hand-off views from the final database (`doc/integration.rst`) |
-| `make signoff` | the whole flow, then `signoff run` on every check, `make own-checks` and `make stage-digests` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks; run 23 took 2 h 21 min on a 15-core AMD EPYC at 14 flow threads and `SIGNOFF_JOBS=12`, and run 27 2 h 25 min at the defaults, which are now those: 14 flow threads and 12 sign-off jobs) |
+| `make signoff` | the whole flow, then `signoff run` on every check, `make own-checks`, `make bin-loop-reports` and `make stage-digests` (four to seven and a half hours on 8 threads: run 12 took 3 h 42 min, run 17 about 5 h 25 min on a slower machine, not counting its stopped second ECO pass, and run 22 about 7 h 20 min on that machine with both ECO passes: 2 h 30 min to detailed route, 3 h 40 min of ECO, 1 h 10 min of final stage, views, sign-off and own checks; run 23 took 2 h 21 min on a 15-core AMD EPYC at 14 flow threads and `SIGNOFF_JOBS=12`, and run 27 2 h 25 min at the defaults, which are now those: 14 flow threads and 12 sign-off jobs) |
 | `make release-check` | `signoff run --release` on the build that `make signoff` left, into `build/signoff/release`; run it on its own, not beside another sign-off run |
-| `make own-checks` | the project's own sign-off scripts |
+| `make own-checks` | the project's own sign-off scripts, the SLVT share of the final netlist (`check-vt`) among them |
+| `make bin-loop-reports` | each bin loop's longest register-to-register path at SS against the 1,050 ps target, on the placed and on the final database; `make signoff` runs it after the own checks |
 | `make line-buffer-slack` | setup slack at SS of the line-buffer paths on the final database |
 | `make stage-digests` | the machine (processor model, family, model, AVX-512) and the sha256 of the netlist and of a DEF written from each stage's database, into `build/flow/reports/stage_digests.txt`; `make signoff` runs it at its end |
 
