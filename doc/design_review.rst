@@ -95,10 +95,11 @@ under ``runs/``.
        normalised before the bin; every cell between the token and mode
        loops' registers in SLVT, swapped again after each repair; no fence,
        since the placer keeps each loop together; a per-stage budget in the
-       specification; placed target 1,050 ps; fallback of one-bin
-       speculation.
+       specification; placed target 1,050 ps; the fallback of one-bin
+       speculation is not built.
      - ``make bin-loop-reports`` at SS on the placed and the final database
-       (missed in run 28: 1,148.2 ps and 1,109.1 ps after the clock tree);
+       (missed in run 29: 1,145.5 ps and 1,105.0 ps on the final
+       extraction, both meeting the clock; listed in ``signoff/pending``);
        unit bench ``tb/unit/token`` against the model at one bin per cycle
    * - R8
      - The floorplan sketch stacked ``intra_row`` (84 um) and the tile store

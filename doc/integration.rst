@@ -199,7 +199,9 @@ figure above. It counts the SRAMs twice over (their models and the
 specified loads), so it is an upper bound; a budget that takes the
 specification's loads as the whole SRAM power would be 31.6 mW.
 Run 27 (b48714f, the registered tile store and the reset copies) gave 51.5
-mW: 16.2 mW of standard cells and the same 35.3 mW of SRAMs.
+mW: 16.2 mW of standard cells and the same 35.3 mW of SRAMs. Run 29
+(582ea37, the bin loops in SLVT) gave 51.9 mW: 16.6 mW of standard cells,
+1.5 mW of it leakage at TT, and the same 35.3 mW of SRAMs.
 
 Clocks
 ------

@@ -407,3 +407,15 @@ the stage was not reached.
      - 1,337 (a), 1,518 (b) after the tree
      - -
      - -
+   * - 29-port-faults-and-bin-loops
+     - clean checkout of f682e21, moved to 582ea37 (no flow input changed) before sign-off; ``make signoff`` at the defaults; 15-core AMD EPYC (family 25, model 1, no AVX-512), 14 flow threads
+     - ``make signoff``: SIGNOFF PASS (28 passed); own checks: clock tree fails
+     - +0.0307 (final; +0.0254 after the first ECO pass)
+     - 0
+     - +0.0100 (FF)
+     - 0
+     - 0
+     - 13,624 final
+     - 19 after the tree, 942 at global route, 259 and 9 in the ECO passes
+     - 332.3 to 512.3 (final)
+     - 180.0 (final)

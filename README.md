@@ -8,7 +8,7 @@ block, `harissa_idec`, on ASAP7 at 800 MHz with ten SRAM macros; the line
 buffers were rebanked onto pairs of 256x128 macros after the memory release
 withdrew the 256x256 shape (`doc/rebanking.rst`).
 
-![Routed layout of run 27 (b48714f): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
+![Routed layout of run 29 (582ea37): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
 
 **Release 1.0** is commit 2271c4e at LANES = 2 (`doc/release.rst`). Its
 figures come from run 17, a `make signoff` of that commit from a clean
@@ -24,37 +24,53 @@ PASS** (29 passed) (`runs/23-release-1.1.rst`). A clean rebuild of 782b251
 on the same kind of machine also gave SIGNOFF PASS from both, with +5.5 ps
 of setup and 62.45 ps of port skew against 62.5 (`doc/release.rst`).
 
-**No release after 1.1.** The head's design changes the tile store and the
-resets, and the flow now repeats; its release run has not passed yet.
+**No release after 1.1.** The head is signed off by run 29 but not
+declared a release: `make release-check` was not run on its build.
 
-- 9b63164 registers the tile store SRAM's inputs beside the macro and gives
-  every unit its own reset register, so that no SRAM's write data depends
-  on reset (RTL freeze, below; `doc/design_review.rst`, R18 to R24). At
-  global route its write-data pins went from +3.8 to +802.2 ps of setup at
-  SS and from 196 hold cells in front of them to none (run 26,
-  `runs/26-tile-store-register-and-repeat.rst`).
-- Two clean builds of one commit had parted at the placement stage's
-  `optimize_mirroring`, which orders nets by their addresses in memory;
-  since 50d5975 it runs first after `read_db`, and two clean builds of
-  b48714f side by side at 14 threads matched every stage's DEF to global
-  route (run 27b).
-- The fabric clock's far-flop branch buffer goes (b48714f): its skew read
-  73.6 ps at SS in run 27, where a rebuild of 1.1 read 118.2.
-- Run 27, `make signoff HANDOFF_RUN=27` at the Makefile's defaults (14 flow
-  threads, 12 sign-off jobs) from a clean checkout of b48714f on the 15-core
-  AMD EPYC, gave **SIGNOFF FAIL**: 27 checks pass, and clocks fails on the
-  core clock's port skew (68.3 ps at SS against 62.5) and on clock-pin slew
-  at TT (80.7 ps against 60 on two flops), both from a long-wire buffer that
-  the clock tree builder put on the core clock's trunk
-  (`runs/27-release-attempt.rst`). Setup is +24.1 ps at SS and hold +10.0
-  ps at FF. `make release-check` was not run. The three items stand in
-  `signoff/pending`; the table below gives run 27's figures.
+**Status of the head: SIGNOFF PASS on run 29, not signed off on the
+project's own checks.** Run 29, `make signoff HANDOFF_RUN=29` at the
+Makefile's defaults (14 flow threads, 12 sign-off jobs) from a clean
+checkout of f682e21 on a 15-core AMD EPYC (family 25, model 1, no AVX-512),
+gave **SIGNOFF PASS** (28 passed) in 3 h 21 min. The checkout was moved to
+582ea37 before the sign-off step, with no flow input changed, so its
+sign-off and hand-off views are of 582ea37; later commits change records
+and documents only (`runs/29-port-faults-and-bin-loops.rst`). Setup is
++30.7 ps at SS and hold +10.0 ps at FF, the core clock's port registers sit
+17.6 ps from its mean at SS (68.3 ps in run 27) and clock-pin slew reads
+40.8 ps at TT (80.7 ps). Of the own checks six pass and the clock tree
+check fails on its aims for the core clock (332.3 to 512.3 ps of insertion
+and 180.0 ps of skew at SS, against 450 and 100). Both bin loops miss their
+placed target of 1,050 ps (1,145.5 and 1,105.0 ps on the final extraction).
+These, the token rate at LANES = 2 and the rate at lane counts other than 2
+and 4 stand in `signoff/pending` with their causes.
 
-**Status of the head: not signed off.** Sign-off fails on clocks (run 27),
-and of the own checks five pass and the clock tree check fails on its aims
-for the core clock (286.6 to 473.1 ps of insertion and 186.5 ps of skew at
-SS, against 450 and 100). These, the rate at lane counts other than 2 and
-4, and the items below stand in `signoff/pending` with their causes.
+**Changes in run 29's design.** Each was found by a test at the ports and
+has a bench case that fails on the RTL before it and passes after it at
+LANES = 2 and 8 (`doc/verification.rst`):
+
+- A configuration that arrives while a frame is open is parked in the
+  packet decoder, so the open frame's answers pass it; the host may send
+  one configuration ahead of the open frame (`config_ahead`).
+- `rst_core_n` has a second synchroniser in the fabric domain, which closes
+  the stream ports by the second fabric edge after the pin falls; the
+  shortest legal `rst_core_n` pulse is two fabric cycles (`short_core_reset`;
+  `doc/interface.rst`, Resets).
+- A token buffer's waiting request keeps the token decoder's clock gate
+  open, so it is taken once (`token_requests`); the set store reads the next
+  position's set first at a token's first node, which took the decoder from
+  0.952 to 0.992 bins a decoding cycle (`token_rate`).
+- The packer's chroma height holds 14 bits, so a height of 16,383 sends its
+  chroma packets (`tall`).
+- The first partition's own bits are counted against its size, so reading
+  past its end sets the frame done warning (`first_warning`), and a first
+  partition under two bytes is decoded from zeros, as the format's decoder
+  does (`one_byte`).
+- The SLVT share is an own check on the final netlist (10.5% in run 29),
+  and synthesis stops on it; every cell between the bin loops' registers is
+  SLVT (`make bin-loop-reports`).
+
+No ECO script or patch outside the flow exists: both ECO passes are flow
+stages that `make` runs.
 
 **What changed since 1.0.** Each ECO pass first routes again the nets
 whose guides miss a pin and runs pin access before its own route ends, so
@@ -90,38 +106,39 @@ on every machine. Release 1.0 stays declared as it was, with this note.
 
 ## Targets and measured results
 
-Figures from run 27's `make signoff` of b48714f unless a row says
-otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
+Figures from run 29's `make signoff` (sign-off of 582ea37) unless a row
+says otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model; the model matches dwebp byte for byte on 33 images and gives the expected error or warning on 14 error and short-partition frames | sign-off bench, run 27; `make model-check` at 1208029 |
-| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 438 (219 x 2) on the workload; 452 (226 x 2) on 119 mode bins per MB | sign-off bench, run 27; `make bench-lanes LANES=2` at 9b63164 |
+| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model (twelve runs, some of chained tests); the model matches dwebp byte for byte on the images that dwebp decodes and gives the expected error or warning on the error and short-partition frames | sign-off bench, run 29; `make model-check` |
+| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 438 (219 x 2) on the workload; 452 (226 x 2) on 119 mode bins per MB | sign-off bench, run 29; `make bench-lanes LANES=2` at 6441078 |
 | Throughput at LANES = 4 | at most 512 | 484 (121 x 4) on the workload; 504 (126 x 4) on 119 mode bins per MB; all 12 bench tests pass | `make bench-lanes LANES=4` at 9b63164 |
 | Throughput at LANES = 8 | at most 512 | 864 (108 x 8) on the workload; 120 cycles for 119 mode bins per MB, so `mode_bins` fails; a listed miss, since an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha stream at 500 MHz | `make bench-lanes LANES=8` at 9b63164 |
 | Throughput at LANES = 3, 5, 6, 7 | at most 512 | 606 (202 x 3), 540, 648 and 756 (108 x 5, 6, 7) on the workload; listed misses | `make bench-lanes` at 9b63164 |
-| Setup at SS | no violation | +24.1 ps (met); the worst path is the mode parser's loop, `u_parser/u_mode_parser.sub_block[2]` to `u_parser/mode_prob[0]` (`runs/27-worst-paths.txt`) | sign-off slack |
-| Hold at SS, TT and FF | no violation | +18.6 ps at SS, +16.2 ps at TT, +10.0 ps at FF (met) | sign-off slack |
+| Setup at SS | no violation | +30.7 ps (met); worst path `u_recon/block_above[57]` to `u_recon/write_predicted[15]` | sign-off slack |
+| Hold at SS, TT and FF | no violation | +17.9 ps at SS, +15.9 ps at TT, +10.0 ps at FF (met) | sign-off slack |
 | Slew and capacitance | Liberty's and the SDC's | no violation (13 of 13 items) | sign-off electrical |
-| Clock-pin slew at TT | at most 60 ps | 80.7 ps at `u_stream/alpha_empty`, 2 of 16,390 pins over (not met; listed) | sign-off clocks |
-| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 68.3 ps after the mean at SS, 6 of 30 over (not met; listed), 61.2 at TT, 57.1 at FF; fabric clock 18.7 ps against 100 | sign-off clocks |
-| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | core clock 286.6 to 473.1 ps, skew 186.5 ps at SS, 116.6 ps at FF (a listed miss); fabric clock 73.6 ps at SS (met); 1,750 hold buffers (1,331 after the tree, 294 at global route, 118 and 7 in the ECO passes) | own check and the stages' logs |
-| Global route overflow, M2 to M7 | none | 0 (857,490 um of wire) | run 27 |
-| Detailed route | no violation | 0 at the route and after each ECO pass's route | run 27; sign-off routing |
+| Clock-pin slew at TT | at most 60 ps | 40.8 ps (met; 80.7 ps in run 27) | sign-off clocks |
+| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 17.6 ps at SS, 19.8 at TT, 20.3 at FF, 0 of 30 over (met; 68.3 ps in run 27); fabric clock 23.1 ps against 100 | sign-off clocks |
+| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | core clock 332.3 to 512.3 ps, skew 180.0 ps at SS, 117.9 ps at FF (a listed miss); fabric clock 77.8 ps at SS (met); 1,229 hold buffers (19 after the tree, 942 at global route, 259 and 9 in the ECO passes) | own check and the stages' logs |
+| Global route overflow, M2 to M7 | none | 0 (867,262 um of wire) | run 29 |
+| Detailed route | no violation | 0 at the route and after each ECO pass's route | run 29; sign-off routing |
 | DRC, LVS | sign-off's | pass (the kit has no LVS deck, so metal and vias are traced to the cells' pins) | sign-off drc and lvs |
-| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,404 of 16,475 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
+| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,460 of 16,531 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
 | Equivalence, crossings, structure, gate-level simulation | sign-off's | pass | sign-off |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
-| Power | reported | 51.5 mW on the workload at TT: 16.2 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 51.5 mW (`doc/integration.rst`) | sign-off power |
-| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 86,381 at synthesis and 88,729 placed (+4.4%, own check met) | own check; sign-off figures |
-| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.5% of the core less macros after routing, with buffers | sign-off figures |
+| Power | reported | 51.9 mW on the workload at TT: 16.6 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 51.9 mW (`doc/integration.rst`) | sign-off power |
+| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 86,806 at synthesis and 87,589 placed (+3.0%, own check met) | own check; sign-off figures |
+| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.6% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
-| SLVT share | at most 28% of cells | 8.1% at synthesis | run 26 (the same synthesis inputs) |
-| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; worst +303.0 ps at SS on the line-buffer paths (`make line-buffer-slack` on run 27's final database; +281.4 ps in run 17) | own check; run 27 |
-| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (993 to 1,068 flops) | own checks |
-| Withdrawn 256x256 shape | no instance | none in 20 inputs: netlists, databases, the run-time platform | own check |
+| SLVT share | at most 28% of cells | 10.5% of the final netlist's 97,607 cells (8.2% at synthesis, 15.7% after the bin-loops stage) | own check `check-vt`, run 29 |
+| Bin loops, placed target | 1,050 ps register to register at SS, in SLVT | token loop 1,145.5 ps, mode loop 1,105.0 ps on the final extraction, every cell between loop registers in SLVT (a listed miss; both meet the clock) | `make bin-loop-reports`, run 29 |
+| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; +303.0 ps at SS on the line-buffer paths in run 27 (`make line-buffer-slack`, not run on run 29) | own check; run 27 |
+| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (1,004 to 1,071 flops) | own checks |
+| Withdrawn 256x256 shape | no instance | none in 21 inputs: netlists, databases, the run-time platform | own check |
 | Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 18 of 20 in control logic (90%, bar 70%); survivors 5, 94 and 102, which no port shows at the default of two lanes (`doc/verification.rst`) | sign-off mutants |
-| Coverage | 90% of lines and branches | 97.0% of lines, 95.3% of branches | sign-off coverage |
+| Coverage | 90% of lines and branches | 97.2% of lines, 95.8% of branches | sign-off coverage |
 
 ## RTL freeze
 
@@ -158,43 +175,33 @@ with its reason:
 
 ## What is open
 
-- Port skew and clock-pin slew (sign-off clocks, run 27). The clock tree
-  builder's clock-net repair put a long-wire buffer on the core clock's
-  trunk that drives two flops and a leaf buffer over 73 um; the flops read
-  80.7 ps of clock-pin slew at TT, and the leaf's alpha FIFO read pointers,
-  which end scan chains and so are port registers, arrive 68.3 ps after the
-  clock's mean at SS. After run 27 each such buffer moves to the centre of
-  its loads; a clock-tree-stage trial on run 27's placement took the two
-  flops from 119.0 and 87.9 ps of slew to 38.9 and 37.0 ps and the port
-  registers from +69.6 to +60.1 ps of the mean on placement parasitics, not
-  routed (runs/27). A port-register group whose
-  arrival is set to the clock's mean by construction was tried in the clock
-  tree stage (runs/26, trials 26c to 26e, and once on run 27's placement):
-  it took run 24's port registers from 50.2 to 18.4 ps of the mean, but on
-  the new design its centring rounds swung between a buffer up and a delay
-  buffer and ended 81.8 to 110.6 ps out, so it is not in the flow. Port skew
-  therefore still follows the tree (45.8 to 62.45 ps on the old design,
-  68.3 ps in run 27).
-- Setup margin. Run 27 closed with +24.1 ps at SS, under the +25 ps aim for
-  a release. Its first ECO pass closed setup after its route (+15.9 ps, no
-  violation, and no net in front of an SRAM pin), losing 14.2 ps from its
-  estimate on the token decoder's dequantiser multiplier; the second pass,
-  which a fanout violation of two clock buffers started, ended at +23.8 ps
-  in the flow from +30.1 on its estimate.
+- Bin loops. Both miss their placed target of 1,050 ps register to
+  register at SS on run 29's final extraction: the token loop reads
+  1,145.5 ps and the mode loop 1,105.0 ps, with every cell between their
+  registers in SLVT and under 40 ps of wire, while both meet the clock
+  (+30.4 and +62.8 ps). The plan's fallback, one bin of speculation, is an
+  RTL change and is not built.
+- Token rate at LANES = 2. Above the bin budget the token decoder now
+  decodes 0.992 bins a decoding cycle, but on `tokens_256x64_alpha` (about
+  632 bins an MB) an MB takes 756 core cycles at LANES = 2 and 685 at
+  LANES = 8, because the transform holds the decoder's outputs for part of
+  each MB. Sign-off's bench holds the rate only to 25% over the bin count;
+  the 0.98 check (`token_rate`) runs only in `make bench-lanes` builds,
+  because its probe reaches inside the design.
+- Clock tree. Insertion and skew stay over the aims of 450 and 100 ps for
+  the core clock (own check): 332.3 to 512.3 ps and 180.0 ps at SS in run
+  29 (run 27: 286.6 to 473.1 ps, 186.5 ps). The check reads the earliest
+  sink's early arrival against the latest sink's late arrival under the
+  SDC's 0.95/1.05 derates, which alone take about 45 ps of the 100 ps aim.
+  No further attempt is made on it. The fabric clock meets its aim (77.8
+  ps). The core port registers' 17.6 ps in run 29 follows from that build's
+  tree, which had no long-wire buffer on the trunk; nothing in the flow sets
+  it by construction.
 - The probability store's inputs. On run 27's final extraction a hold cell
   sits on a path with under 100 ps of setup slack only at `u_prob_lo`'s
   write data (+80.5 ps); its addresses read +33.4 ps. These are the set
   reads in front of the bin loop, which the architecture fixes, so they
   were not registered.
-- Clock tree. Insertion and skew stay over the aims of 450 and 100 ps for
-  the core clock (own check): 286.6 to 473.1 ps and 186.5 ps at SS in run
-  27 (run 23: 332.2 to 480.5 ps, 148.3 ps). The fourth and last attempt
-  (1d8272e) centres each clock gate's flops on the clock's mean
-  (`runs/21-gate-group-trim.rst`). The check reads the earliest sink's
-  early arrival against the latest sink's late arrival under the SDC's
-  0.95/1.05 derates, which alone take about 45 ps of the 100 ps aim. No
-  further attempt is made on it. The fabric clock meets its aim since
-  b48714f (73.6 ps).
 - Lane counts other than 2 and 4 miss the rate. At LANES = 8 the alpha
   stream alone needs 102.4 core cycles per MB, so 64 is out of reach of the
   interface, and the bench's `mode_bins` test fails at 120 cycles. The
@@ -205,9 +212,32 @@ with its reason:
   on the workload (540, 648 and 756) and 120 on 119 mode bins, for the same
   alpha-stream reason. These misses are older than 9b63164, which did not
   change them.
+- Mutants 5, 94 and 102 survive sign-off's draw. Mutant 5 (the alpha
+  unfilter's hand-over) is caught at LANES = 8 only; 94 and 102 only clock
+  registers whose contents nothing reads, which the clock-gate checks of
+  `make unit` catch (`doc/verification.rst`).
+- Cases not reproduced or not tested: the LANES = 8 hang of the token
+  request (the duplicate-request check catches its cause instead); a third
+  configuration sent while one is parked (documented to wait at the head of
+  the FIFO); a legal core reset pulse that starts inside another reset's
+  exchange, whose request crosses after the fabric has left its cleared
+  state, could leave the ports open for one cycle; a pulse shorter than
+  legal that only the fabric synchroniser sees gives a reset status with
+  neither bit set. The metastable one-edge-later figures of the reset
+  closing are derived from the RTL, not simulated.
+- One-byte token partitions decoded as the format's decoder does on the
+  RTL before the repair too; only the first partition needed the change.
+- A frame that ends with a header error (codes 1 to 3) has its warning bit
+  at 0, also when its first partition was read past its end while the
+  partition size table was checked.
 - Repeatability beyond global route. Two builds matched every stage to
-  global route (run 27b); the detailed route and the ECO were not run twice.
-  Not run on the head's design: `make release-check`.
+  global route (run 27b); the detailed route and the ECO were not run twice,
+  and run 29 was built once.
+- Not run on run 29's build: `make release-check`.
+
+Closed in run 29: port skew and clock-pin slew (17.6 and 40.8 ps against
+62.5 and 60), and the setup margin (+30.7 ps at SS; the first ECO pass
+closed at +25.4 ps after its route).
 
 Closed after release 1.1: the tile store's write data behind hold cells on
 the worst path (9b63164; 0 hold cells in front of its pins and +787.3 ps
