@@ -510,8 +510,9 @@ later when edge 1 catches the pin in its setup window.
      - 2
    * - ``rst_core_n``
      - ``m_axis_pix_tvalid``
-     - 2: no new beat is loaded. A beat already presented stays until it is
-       taken, and an open packet is then closed by the abort beat.
+     - 3: a beat can still be loaded on edge 2. A beat presented after that
+       edge stays until it is taken, and an open packet is then closed by the
+       abort beat.
    * - ``rst_fabric_n``
      - ``s_axis_cmp_tready``, ``s_axis_alpha_tready`` and
        ``m_axis_pix_tvalid`` low
@@ -522,8 +523,9 @@ At power-up the pixel port's ``tvalid`` is undefined until edge 2 of
 lost, and so are the few input beats taken in the two or three fabric cycles
 before the fabric side learns of the reset, that is on edges 1 and 2 (or 3)
 above. A frame in progress is lost anyway, and so is a parked configuration.
-If a second reset arrives while the engine is still clearing after a first
-one, the reset status reports both. A reset status that has not left the
+If a second reset arrives before the ports have reopened after a first one,
+one reset status follows. It reports both resets, or the fabric reset alone
+when the second is a fabric reset. A reset status that has not left the
 pixel port when another reset arrives is lost, and the next one reports only
 the resets after it. The abort beat is exactly ``tuser`` = 0b1000, ``tkeep``
 = 0, ``tdata`` = 0 and ``tlast`` = 1.
