@@ -56,7 +56,7 @@ bench-lanes:
 	  result=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -n 1); \
 	  if [ "$$result" != "BENCH PASS" ]; then result="BENCH FAIL"; failed="$$failed $$run"; fi; \
 	  { echo "LANES = $(LANES), test=$$run: $$result"; \
-	    grep -E "^(FIGURE|stage) |mode bins:|over the stage budget" $$log | sed -e 's/^ */  /'; } \
+	    grep -E "^(FIGURE|stage) |mode bins:|bin rate:|over the stage budget" $$log | sed -e 's/^ */  /'; } \
 	    | tee -a $(BENCH_LANES_DIR)/rates.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "bench-lanes at LANES = $(LANES) failed:$$failed"; exit 1; fi

@@ -97,7 +97,7 @@
    "+test=modes",
    "+test=partitions,token_rate",
    "+test=wide,tall",
-   "+test=alpha_methods",
+   "+test=alpha_methods,bin_rate",
    "+test=alpha_recovery",
    "+test=header_errors,first_warning,one_byte",
    "+test=core_reset,short_core_reset",

@@ -11,7 +11,11 @@ alone. The test images are made by ``scripts/make_cases.py`` from synthetic
 content, encoded with cwebp; token partitions are re-encoded by the model's
 bool encoder, because cwebp has no option for them, and filtered alpha for the
 horizontal, vertical and gradient methods is written by the generator, because
-cwebp leaves raw alpha unfiltered.
+cwebp leaves raw alpha unfiltered. Four frames are written bin by bin with the
+bool encoder instead: ``mode_bins_256x64`` and the three ``rate_`` frames of
+``test=bin_rate``, whose tokens are written with the decoder's own contexts
+over four partitions. The generator decodes each with the model and stops
+unless every MB has the modes, token positions and token bins that it wrote.
 
 Top-level bench
 ---------------
@@ -71,6 +75,19 @@ allows twelve runs, so an entry may chain tests
        cycle that the transform does not hold, counted by a probe in the
        token decoder (``make bench-lanes`` builds only); without the probe,
        at most 25% more cycles an MB than bins
+   * - ``test=bin_rate``
+     - ``rate_i16_512x64`` (16 x 16 MBs, one to six tokens of DCT_0 to DCT_4
+       in each of the 25 blocks, about 313 token bins an MB),
+       ``rate_sparse_512x64`` (one token of +-1 in every block, 125 bins),
+       ``rate_mixed_256x64`` (30% B_PRED, tokens of every category, about
+       619 bins) and ``tokens_256x64_alpha`` (about 921 bins in the window,
+       632 over the frame), all with alpha; answers 2 to 20 fabric cycles late, ``tready`` always high, no
+       input gaps (run after ``alpha_methods``)
+     - one core cycle a bin above the stage budget: the core cycles an MB
+       between the alpha packets of MB *mb_cols* and MB *mb_count* - 5 are
+       at most 3% over the model's token bins an MB in that window, or over
+       512/LANES where that is higher. The window leaves out the first MB
+       row, which has no above row, and the last four MBs.
    * - ``test=mode_bins``
      - 256 x 64 with alpha, every MB B_PRED with sixteen B_HU_PRED
        sub-blocks: 119 mode bins per MB

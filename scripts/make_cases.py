@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generate the test images of tests/cases from seeded synthetic content, and one key frame written bin by bin."""
+"""Generate the test images of tests/cases from seeded synthetic content, and key frames written bin by bin."""
 
 import argparse
 import os
@@ -16,7 +16,8 @@ from model import alpha as alpha_filters  # noqa: E402
 from model import vp8_tables as T  # noqa: E402
 from model.bool_encoder import BoolEncoder  # noqa: E402
 from model.repartition import repartition  # noqa: E402
-from model.vp8_decoder import decode_frame  # noqa: E402
+from model.vp8_decoder import decode_frame, IMPLIED_BMODE, LEFT_SLOT, ABOVE_SLOT  # noqa: E402
+from model.vp8_decoder import TYPE_Y_AFTER_Y2, TYPE_Y2, TYPE_CHROMA, TYPE_Y_WITH_DC  # noqa: E402
 from model.vp8_tables import B_PRED, B_VE_PRED, B_LD_PRED, B_VL_PRED  # noqa: E402
 from model.webp_container import read_webp, write_webp  # noqa: E402
 
@@ -395,6 +396,259 @@ def check_mode_bins(name, data):
         raise SystemExit('%s: segments or warning not as written' % name)
 
 
+# Key frames with real token partitions, written token by token. The encoder
+# keeps the decoder's contexts (VP8 Data Format and Decoding Guide, sections 9
+# and 13): nonzero flags left and above per plane, Y2 only without B_PRED and
+# Y from position 1 after it, and no EOB check after a DCT_0. A block's
+# tokens end on a nonzero value, so every EOB follows a nonzero token.
+
+class CountingEncoder(BoolEncoder):
+    """Bool encoder that counts the bins it writes."""
+
+    def __init__(self):
+        super().__init__()
+        self.bins = 0
+
+    def write_bool(self, prob, bit):
+        self.bins += 1
+        super().write_bool(prob, bit)
+
+
+class MbPlan:
+    """Modes of one MB and the coefficient values of each block from its first position."""
+
+    def __init__(self, ymode, uvmode, bmodes=None):
+        self.ymode = ymode
+        self.uvmode = uvmode
+        self.bmodes = bmodes if bmodes is not None else [IMPLIED_BMODE[ymode]] * 16
+        self.blocks = [[] for _ in range(25)]
+
+
+def coefficient_token(magnitude):
+    """Token and extra-bit value of a nonzero coefficient magnitude."""
+    if magnitude <= 4:
+        return magnitude, 0
+    category = max(k for k in range(6) if T.DCT_CAT_BASE[k] <= magnitude)
+    return T.DCT_CAT1 + category, magnitude - T.DCT_CAT_BASE[category]
+
+
+def write_block_tokens(encoder, type_probs, context, first, values):
+    c = first
+    after_zero = False
+    for value in values:
+        probs = type_probs[T.COEF_BANDS[c]][context]
+        if not after_zero:
+            encoder.write_bool(probs[0], 1)
+        if value == 0:
+            encoder.write_bool(probs[1], 0)
+            context = 0
+            after_zero = True
+            c += 1
+            continue
+
+        # tree below the EOB and DCT_0 nodes
+        encoder.write_bool(probs[1], 1)
+        token, extra = coefficient_token(abs(value))
+        for index, bit in tree_path(T.COEF_TREE, token)[2:]:
+            encoder.write_bool(probs[index >> 1], bit)
+        if token >= T.DCT_CAT1:
+            extra_probs = T.PCAT_PROBS[token - T.DCT_CAT1]
+            for i, prob in enumerate(extra_probs):
+                encoder.write_bool(prob, (extra >> (len(extra_probs) - 1 - i)) & 1)
+        encoder.write_bool(128, int(value < 0))
+        context = 2 if abs(value) > 1 else 1
+        after_zero = False
+        c += 1
+    if c < 16:
+        encoder.write_bool(type_probs[T.COEF_BANDS[c]][context][0], 0)
+
+
+def write_mb_tokens(encoder, plan, left_ctx, above_ctx):
+    has_y2 = plan.ymode != B_PRED
+    order = [24] + list(range(24)) if has_y2 else list(range(24))
+    for b in order:
+        if b == 24:
+            plane_type = TYPE_Y2
+            first = 0
+        elif b < 16:
+            plane_type = TYPE_Y_AFTER_Y2 if has_y2 else TYPE_Y_WITH_DC
+            first = 1 if has_y2 else 0
+        else:
+            plane_type = TYPE_CHROMA
+            first = 0
+        values = plan.blocks[b]
+        if len(values) > 16 - first or (values and values[-1] == 0):
+            raise SystemExit('block %d does not fit its positions or ends on a zero' % b)
+        context = left_ctx[LEFT_SLOT[b]] + above_ctx[ABOVE_SLOT[b]]
+        write_block_tokens(encoder, T.COEF_DEFAULT_PROBS[plane_type], context, first, values)
+        left_ctx[LEFT_SLOT[b]] = int(bool(values))
+        above_ctx[ABOVE_SLOT[b]] = int(bool(values))
+
+
+def write_mb_modes(encoder, plan, above_bmodes, left_bmodes):
+    write_tree(encoder, T.KF_YMODE_TREE, T.KF_YMODE_PROBS, plan.ymode)
+    if plan.ymode == B_PRED:
+        for b in range(16):
+            above = above_bmodes[b] if b < 4 else plan.bmodes[b - 4]
+            left = left_bmodes[b >> 2] if (b & 3) == 0 else plan.bmodes[b - 1]
+            write_tree(encoder, T.BMODE_TREE, T.KF_BMODE_PROBS[above][left], plan.bmodes[b])
+    for i in range(4):
+        above_bmodes[i] = plan.bmodes[12 + i]
+        left_bmodes[i] = plan.bmodes[4 * i + 3]
+    write_tree(encoder, T.UV_MODE_TREE, T.KF_UV_MODE_PROBS, plan.uvmode)
+
+
+def token_frame(w, h, filter_level, q_index, plans):
+    """Key frame payload with four token partitions and no skip flags; also returns the token bins of each MB."""
+    mb_cols = (w + 15) >> 4
+    mb_rows = (h + 15) >> 4
+    encoder = BoolEncoder()
+
+    # colour space, clamping, no segmentation
+    write_literal(encoder, 0, 3)
+
+    # normal loop filter, sharpness 0, no deltas, four token partitions
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, filter_level, 6)
+    write_literal(encoder, 0, 3)
+    write_literal(encoder, 0, 1)
+    write_literal(encoder, 2, 2)
+
+    # quantiser without deltas, no probability update, no skip flags
+    write_literal(encoder, q_index, 7)
+    for _ in range(5):
+        write_literal(encoder, 0, 1)
+    write_literal(encoder, 0, 1)
+    for plane in T.COEF_UPDATE_PROBS:
+        for band in plane:
+            for context in band:
+                for prob in context:
+                    encoder.write_bool(prob, 0)
+    write_literal(encoder, 0, 1)
+
+    # MB modes and tokens, MB row y in partition y mod 4
+    partitions = [CountingEncoder() for _ in range(4)]
+    bins = []
+    above_bmodes = [[T.B_DC_PRED] * 4 for _ in range(mb_cols)]
+    above_ctx = [[0] * 9 for _ in range(mb_cols)]
+    for mb_y in range(mb_rows):
+        left_bmodes = [T.B_DC_PRED] * 4
+        left_ctx = [0] * 9
+        part = partitions[mb_y % 4]
+        for mb_x in range(mb_cols):
+            plan = plans[mb_y * mb_cols + mb_x]
+            write_mb_modes(encoder, plan, above_bmodes[mb_x], left_bmodes)
+            before = part.bins
+            write_mb_tokens(part, plan, left_ctx, above_ctx[mb_x])
+            bins.append(part.bins - before)
+    first = encoder.flush()
+    tokens = [part.flush() for part in partitions]
+
+    # key frame, version 0, shown, with the sizes of the first three partitions
+    tag = (1 << 4) | (len(first) << 5)
+    header = bytes([tag & 255, (tag >> 8) & 255, tag >> 16, 0x9d, 0x01, 0x2a,
+                    w & 255, w >> 8, h & 255, h >> 8])
+    sizes = b''.join(len(part).to_bytes(3, 'little') for part in tokens[:-1])
+    return header + first + sizes + b''.join(tokens), bins
+
+
+SMALL_TOKEN_VALUES = [0, 0, 1, 1, 1, 1, 2, 2, 3, 4]
+
+
+def signed(rng, magnitude):
+    return -magnitude if rng.random() < 0.5 else magnitude
+
+
+def small_tokens(rng, count):
+    values = [signed(rng, rng.choice(SMALL_TOKEN_VALUES)) for _ in range(count - 1)]
+    return values + [signed(rng, rng.choice(SMALL_TOKEN_VALUES[2:]))]
+
+
+def large_value(rng):
+    """A value of DCT_CAT1 to DCT_CAT6, its extra bits random in their six low bits."""
+    category = rng.randrange(6)
+    bits = len(T.PCAT_PROBS[category])
+    return signed(rng, T.DCT_CAT_BASE[category] + rng.randrange(1 << min(bits, 6)))
+
+
+def mixed_tokens(rng, count):
+    values = []
+    for i in range(count):
+        if rng.random() < 0.3:
+            values.append(large_value(rng))
+        elif i < count - 1:
+            values.append(signed(rng, rng.choice(SMALL_TOKEN_VALUES)))
+        else:
+            values.append(signed(rng, rng.choice(SMALL_TOKEN_VALUES[2:])))
+    return values
+
+
+I16_MODES = [T.DC_PRED, T.V_PRED, T.H_PRED, T.TM_PRED]
+
+# Token counts of a block, chosen for about 310 token bins an MB in rate_i16
+# and 620 in rate_mixed.
+SMALL_TOKEN_COUNTS = [1, 1, 1, 2, 2, 2, 2, 3, 4, 6]
+MIXED_TOKEN_WEIGHTS = [6, 5, 4, 3, 3, 2, 2, 1, 1, 1]
+
+
+def rate_plans(kind, mb_count, rng):
+    plans = []
+    for _ in range(mb_count):
+        if kind == 'mixed' and rng.random() < 0.3:
+            plan = MbPlan(B_PRED, rng.choice(I16_MODES), [rng.randrange(10) for _ in range(16)])
+        else:
+            plan = MbPlan(rng.choice(I16_MODES), rng.choice(I16_MODES))
+        blocks = range(25) if plan.ymode != B_PRED else range(24)
+        for b in blocks:
+            if kind == 'i16':
+                plan.blocks[b] = small_tokens(rng, rng.choice(SMALL_TOKEN_COUNTS))
+            elif kind == 'sparse':
+                plan.blocks[b] = [signed(rng, 1)]
+            elif rng.random() < 0.9:
+                plan.blocks[b] = mixed_tokens(rng, rng.choices(range(1, 11), MIXED_TOKEN_WEIGHTS)[0])
+        plans.append(plan)
+    return plans
+
+
+# frames written token by token: name, size, filter level, quantiser index,
+# block contents, alpha plane, seed
+RATE_CASES = [
+    ('rate_i16_512x64', 512, 64, 32, 60, 'i16', 'disc', 71),
+    ('rate_sparse_512x64', 512, 64, 32, 60, 'sparse', 'disc', 72),
+    ('rate_mixed_256x64', 256, 64, 10, 24, 'mixed', 'ramp', 73),
+]
+
+RATE_CONTENT = {
+    'i16': 'I16 MBs, 1 to 6 tokens of DCT_0 to DCT_4 in each of 25 blocks',
+    'sparse': 'I16 MBs, one token of +-1 at the first position of each of 25 blocks',
+    'mixed': 'I16 and 30% B_PRED MBs, 90% of blocks with 1 to 10 tokens, 30% of them DCT_CAT1 to DCT_CAT6',
+}
+
+
+def window_bins(bins, mb_cols):
+    """Mean token bins an MB over the MBs that the bench's bin_rate window covers."""
+    window = bins[mb_cols + 1:len(bins) - 4]
+    return sum(window) / len(window)
+
+
+def check_token_frame(name, data, plans, bins):
+    """Every MB must decode to the modes, token positions and token bins written."""
+    frame = decode_frame(read_webp(data)[0], keep_traces=True)
+    if frame.warning or frame.header.num_parts != 4 or len(frame.mbs) != len(plans):
+        raise SystemExit('%s: warning, partitions or MB count not as written' % name)
+    for mb, plan, count in zip(frame.mbs, plans, bins):
+        where = '%s: MB (%d, %d)' % (name, mb.mb_x, mb.mb_y)
+        if mb.skip or mb.ymode != plan.ymode or mb.uvmode != plan.uvmode or mb.bmodes != plan.bmodes:
+            raise SystemExit('%s has other modes or a skip flag' % where)
+        if mb.token_bins != count:
+            raise SystemExit('%s has %d token bins, %d written' % (where, mb.token_bins, count))
+        for b, entries in mb.entries:
+            first = 1 if b < 16 and plan.ymode != B_PRED else 0
+            written = [T.ZIGZAG[first + i] for i, value in enumerate(plan.blocks[b]) if value != 0]
+            if [position for position, _ in entries] != written:
+                raise SystemExit('%s, block %d: tokens at other positions' % (where, b))
+
+
 def run(command):
     subprocess.run(command, check=True)
 
@@ -505,7 +759,8 @@ def main():
         raise SystemExit('cwebp not found (Debian package webp)')
     os.makedirs(args.out, exist_ok=True)
     made = {}
-    lines = ['# name | content | cwebp options | after cwebp | expected error | expected warning']
+    lines = ['# generated by scripts/make_cases.py',
+             '# name | content | cwebp options | after cwebp | expected error | expected warning']
     short_lines = []
     token_lines = []
 
@@ -544,10 +799,21 @@ def main():
                  'written by the bool encoder, four segments, every MB skipped, alpha method %d %s seed %d | 0 | 0'
                  % (name, w, h, method, kind, seed))
 
+    rate_lines = []
+    for name, w, h, filter_level, q_index, kind, alpha_kind, seed in RATE_CASES:
+        plans = rate_plans(kind, ((w + 15) >> 4) * ((h + 15) >> 4), random.Random(seed))
+        frame, bins = token_frame(w, h, filter_level, q_index, plans)
+        made[name] = write_webp(frame, w, h, bytes([0]) + alpha_plane(alpha_kind, w, h, seed))
+        check_token_frame(name, made[name], plans, bins)
+        print('%s: %.1f token bins an MB in the bin_rate window' % (name, window_bins(bins, (w + 15) >> 4)))
+        rate_lines.append('%s | %s %dx%d seed %d | - | written by the bool encoder, four partitions, filter level %d, '
+                          'quantiser %d, alpha method 0 %s seed %d | 0 | 0'
+                          % (name, RATE_CONTENT[kind], w, h, seed, filter_level, q_index, alpha_kind, seed))
+
     for name, source, description, error, warning in PATCHED_CASES:
         made[name] = patch(made[source], name)
         lines.append('%s | from %s | - | %s | %d | %d' % (name, source, description, error, warning))
-    lines += short_lines + token_lines
+    lines += short_lines + token_lines + rate_lines
 
     for name, source, size, error, warning in FIRST_SIZE_CASES:
         made[name] = set_first_size(made[source], size)

@@ -73,6 +73,9 @@ module harissa_idec_tb #(
   localparam int TOKEN_RATE_PERCENT = 98;
   localparam int TOKEN_RATE_SLACK_PERCENT = 25;
 
+  // margin of test=bin_rate over one core cycle a bin, in percent
+  localparam int BIN_RATE_PERCENT = 3;
+
   // frames of the last case of test=token_requests
   localparam int TOKEN_REPEATS = 8;
 
@@ -258,6 +261,7 @@ module harissa_idec_tb #(
   // throughput from alpha packet headers
   bit     measure_alpha = 1'b0;
   int     alpha_headers = 0;
+  longint alpha_header_cycles [$];
   longint alpha_first_cycle = 0;
   longint alpha_last_cycle = 0;
   longint alpha_fabric_first = 0;
@@ -427,6 +431,7 @@ module harissa_idec_tb #(
     end
     frame_done_seen = 1'b0;
     alpha_headers = 0;
+    alpha_header_cycles.delete();
     frame_requests = 0;
     frame_token_keys.delete();
     last_token_count = 0;
@@ -490,6 +495,7 @@ module harissa_idec_tb #(
     frame_token_keys.delete();
     last_token_count = 0;
     alpha_headers = 0;
+    alpha_header_cycles.delete();
     frame_done_seen = 1'b0;
     frame_open = 1'b1;
     beat_index = 0;
@@ -962,6 +968,7 @@ module harissa_idec_tb #(
       alpha_last_cycle = core_cycles;
       alpha_fabric_last = fabric_cycles;
       beats_at_last_alpha = pixel_handshakes;
+      alpha_header_cycles.push_back(core_cycles);
       alpha_headers++;
     end
     in_packet = !last;
@@ -1389,6 +1396,54 @@ module harissa_idec_tb #(
       fail($sformatf("token decoder at %.3f bins a decoding cycle, under 0.%0d", real'(token_bins) / real'(token_decode_cycles),
                      TOKEN_RATE_PERCENT));
 `endif
+  endtask
+
+  // Above the stage budget the token decoder must take one bin a core cycle,
+  // so each case is held to its own token bins an MB, or to the budget where
+  // that is higher. The window runs from the alpha packet of MB mb_cols to
+  // that of MB mb_count - 5, which leaves out the first MB row (no above row)
+  // and the pipeline drain; meta words 13 and 14 give its bins and MB steps.
+  task automatic test_bin_rate();
+    int     first;
+    int     last;
+    int     budget;
+    real    bins_per_mb;
+    real    cycles_per_mb;
+    real    limit;
+    string  over;
+    over = "";
+    lanes_reported = 0;
+    measure_alpha = 1'b1;
+    foreach (case_names[i]) begin
+      load_case(case_names[i]);
+      if (meta[3] == 0 || meta[14] == 0)
+        fail({"case ", case_names[i], " has no alpha plane or too few MBs for the bin rate window"});
+      first = (meta[1] + 15) >> 4;
+      last = meta[8] - 5;
+      begin_frame(case_names[i], 0);
+
+      // The query goes out after the window, so that its status beat is not timed.
+      if (i == 0) begin
+        while (alpha_headers <= last && !frame_done_seen) @(posedge clk_fabric);
+        send_query();
+      end
+      wait_frame_done();
+      wait_host_idle();
+      if (alpha_header_cycles.size() <= last)
+        fail($sformatf("%0d alpha packets, the window needs %0d", alpha_header_cycles.size(), last + 1));
+      if (lanes_reported == 0) fail("no capability status");
+
+      bins_per_mb = real'(meta[13]) / real'(meta[14]);
+      cycles_per_mb = real'(alpha_header_cycles[last] - alpha_header_cycles[first]) / real'(meta[14]);
+      budget = STAGE_BUDGET_X_LANES / lanes_reported;
+      limit = bins_per_mb > real'(budget) ? bins_per_mb : real'(budget);
+      limit = limit * real'(100 + BIN_RATE_PERCENT) / 100.0;
+      note($sformatf("bin rate: %s, %.1f token bins an MB, %.1f core cycles an MB, at most %.1f at LANES = %0d",
+                     case_names[i], bins_per_mb, cycles_per_mb, limit, lanes_reported));
+      if (cycles_per_mb > limit) over = {over, " ", case_names[i]};
+    end
+    if (over != "")
+      fail({"bin rate over one core cycle a bin plus ", $sformatf("%0d%%", BIN_RATE_PERCENT), " on", over});
   endtask
 
   task automatic test_frames(input bit report);
@@ -1902,6 +1957,12 @@ module harissa_idec_tb #(
       answer_delay_max = 0;
       cmp_gap_percent = 0;
       alpha_gap_percent = 0;
+    end else if (test_name == "bin_rate") begin
+      list = "rate_i16_512x64,rate_sparse_512x64,rate_mixed_256x64,tokens_256x64_alpha";
+      answer_delay_min = 2;
+      answer_delay_max = 20;
+      cmp_gap_percent = 0;
+      alpha_gap_percent = 0;
     end else if (test_name == "backpressure") begin
       list = "alpha_gradient_40x40,parts4_48x80";
       answer_delay_max = 150;
@@ -1952,6 +2013,8 @@ module harissa_idec_tb #(
       test_token_requests();
     else if (test_name == "token_rate")
       test_token_rate();
+    else if (test_name == "bin_rate")
+      test_bin_rate();
     else
       test_frames(1'b0);
   endtask
@@ -2066,6 +2129,15 @@ module harissa_idec_tb #(
     event_now[11] = dut.emit_valid && !dut.emit_ready;
     event_now[12] = dut.packer_tile_req && !dut.packer_tile_gnt;
     event_now[13] = dut.pix_valid && !dut.pix_ready;
+
+    // Counts start again at each measured frame, so a run of several frames
+    // (test=bin_rate) reports its last one.
+    if (alpha_headers == 0 && stage_headers != 0) begin
+      foreach (stage_count[i]) stage_count[i] = 0;
+      buffer_hold = 0;
+      write_hold = 0;
+      buffer_releases = 0;
+    end
 
     in_window = measure_alpha && alpha_headers >= 1;
     if (in_window) begin
