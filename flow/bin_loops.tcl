@@ -21,6 +21,7 @@ set ::bin_loop_registers {
     u_token/first_token
     u_token/block
     u_token/block_address
+    u_token/block_set
     u_token/plane_type
     u_token/left_flags
     u_token/above_flags

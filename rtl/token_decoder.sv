@@ -5,8 +5,10 @@
 // every node, with their probabilities, are formed before the bin is known.
 // Probability sets (one per type, band and context) come from prob_lo and
 // prob_hi through a four-entry tagged store that is filled one read a cycle
-// with the sets that the next two bins can need. A bin waits only when a
-// successor's set is missing. MB row y decodes from partition y mod N: the
+// with the sets that the next bin can need. The twelve sets that start a
+// block are also kept in flops, written with the memories, so a block end or
+// an MB start never waits for a read. A bin waits only when a successor's set
+// is missing. MB row y decodes from partition y mod N: the
 // other byte buffer is filled with the next row's partition while the row
 // runs. At a row switch the bool-decoder state of the partition that is left
 // goes to the unused words 96 to 103 of prob_lo and prob_hi, and comes back
@@ -81,6 +83,7 @@ module token_decoder
   localparam logic [1:0] TYPE_Y_WITH_DC  = 2'd3;
 
   localparam int FIFO_DEPTH = 64;
+  localparam int INFO_DEPTH = 4;
 
   // Format constants, VP8 Data Format and Decoding Guide, section 13
   function automatic logic [2:0] band_of(input logic [3:0] c);
@@ -225,7 +228,6 @@ module token_decoder
     STATE_IDLE,
     STATE_CONFIG,
     STATE_MB_WAIT,
-    STATE_MB_FIRST,
     STATE_DECODE,
     STATE_SKIP
   } state_t;
@@ -258,6 +260,7 @@ module token_decoder
   logic        info_early;
   logic        info_load;
   logic [4:0]  skip_index;
+  logic        above_write_pending;
 
   // probability set of the current token, node k in bits [8k+7:8k]
   logic [87:0] current_set;
@@ -484,6 +487,31 @@ module token_decoder
     .rdata (prob_hi_rdata)
   );
 
+  // block start sets, by plane type and context
+  logic [87:0] start_set [0:3][0:2];
+
+  for (genvar t = 0; t < 4; t++) begin : g_start_type
+    for (genvar c = 0; c < 3; c++) begin : g_start_context
+      localparam logic [6:0] START_ADDRESS = 7'(t * 24 + (t == 0 ? 3 : 0) + c);
+
+      logic        start_clk;
+      logic [87:0] stored_set;
+
+      clock_gate u_clock_gate (
+        .clk     (clk),
+        .enable  (rst || (unit_enable && ram_write && prob_wr_addr == START_ADDRESS)),
+        .scan_en (scan_en),
+        .gclk    (start_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        stored_set <= prob_wr_data;
+      end
+
+      assign start_set[t][c] = stored_set;
+    end
+  end
+
   // Sources of a set: the current token, the four store entries and the read
   // port. A set has one value in the whole frame, so every source that holds
   // a tag holds the same data and the hits can simply be ORed.
@@ -551,28 +579,33 @@ module token_decoder
     above_after[above_slot(block)] = block_flag;
   end
 
-  // Set address of the block after this one, for both values of this block's
-  // flag. It is registered when a block starts, so a block end finds it
-  // without the context arithmetic in front of the set lookup.
-  function automatic logic [6:0] following_address(input logic [4:0] from_block,
-                                                   input logic [1:0] from_type,
-                                                   input logic [8:0] left, input logic [8:0] above,
-                                                   input logic flag);
+  // Type and context of the block after this one, for both values of this
+  // block's flag. Its set and address are registered when a block starts, so
+  // a block end finds them without the context arithmetic or a lookup.
+  function automatic logic [3:0] following_start(input logic [4:0] from_block,
+                                                 input logic [1:0] from_type,
+                                                 input logic [8:0] left, input logic [8:0] above,
+                                                 input logic flag);
     logic [8:0] left_set;
     logic [8:0] above_set;
-    logic [1:0] to_type;
     left_set  = left;
     above_set = above;
     left_set[left_slot(from_block)]   = flag;
     above_set[above_slot(from_block)] = flag;
-    to_type = following_type(from_block, from_type);
-    return set_address(to_type, first_pos(to_type),
-                       block_context(following_block(from_block), left_set, above_set));
+    return {following_type(from_block, from_type),
+            block_context(following_block(from_block), left_set, above_set)};
   endfunction
 
-  logic [6:0] block_address [0:1];
+  function automatic logic [6:0] start_address(input logic [3:0] start);
+    return set_address(start[3:2], first_pos(start[3:2]), start[1:0]);
+  endfunction
+
+  logic [6:0]  block_address [0:1];
+  logic [87:0] block_set [0:1];
+  logic [87:0] next_block_set;
 
   assign next_block_address = block_flag ? block_address[1] : block_address[0];
+  assign next_block_set     = block_flag ? block_set[1] : block_set[0];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -672,14 +705,17 @@ module token_decoder
     end
   end
 
-  // sets of both successors
+  // sets of both successors, a block start from its own register
   logic [5:0] successor_hits [0:1];
+  logic       successor_block_start [0:1];
   logic       successor_missing [0:1];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      successor_hits[b]    = holders(successor_address[b], source_tag, source_valid);
-      successor_missing[b] = successor_new_token[b] && successor_hits[b] == '0;
+      successor_hits[b]        = holders(successor_address[b], source_tag, source_valid);
+      successor_block_start[b] = successor_block_end[b] && !successor_mb_end[b];
+      successor_missing[b]     = successor_new_token[b] && !successor_block_start[b]
+                                 && successor_hits[b] == '0;
     end
   end
 
@@ -688,7 +724,8 @@ module token_decoder
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      successor_set[b] = set_of_hits(successor_hits[b], source_set);
+      successor_set[b] = successor_block_start[b] ? next_block_set
+                                                  : set_of_hits(successor_hits[b], source_set);
       if (successor_new_token[b])
         prob_next[b] = successor_set[b][8 * successor_node[b][0] +: 8];
       else if (successor_node[b] == NODE_SIGN)
@@ -706,140 +743,121 @@ module token_decoder
   logic [$clog2(FIFO_DEPTH):0] fifo_count;
   logic [2:0]                  dequant_in_flight;
   logic                        fifo_room;
+  logic [$clog2(INFO_DEPTH):0] info_count;
   logic                        info_room;
+  logic                        end_room;
+  logic                        skip_room;
 
-  // Both room tests use registered state only. A record taken in this cycle
+  // The room tests use registered state only. A record taken in this cycle
   // frees its slot one cycle late, so the transform's handshake stays out
-  // of the bin loop.
+  // of the bin loop. The last block also waits for the above flags of the
+  // MB before to be written, since its MB end loads them again.
   assign fifo_room = (fifo_count + 7'(dequant_in_flight)) < 7'(FIFO_DEPTH - 1);
-  assign info_room = !info_valid;
+  assign info_room = info_count != ($clog2(INFO_DEPTH) + 1)'(INFO_DEPTH);
+  assign end_room  = (info_room || info_sent) && !above_write_pending;
+  assign skip_room = fifo_room && (skip_index != 5'd23 || (info_room && !above_write_pending));
 
   assign advance = (state == STATE_DECODE) && bin_ready && fifo_room && !successor_missing[0]
-                   && !successor_missing[1] && (info_room || info_sent || block != 5'd23);
+                   && !successor_missing[1] && (block != 5'd23 || end_room);
 
   // The transform needs this record before the MB's first Y block, and the
   // coefficient FIFO cannot hold every entry of a large MB. The record is
   // therefore sent once its coded flag is final: at the first token, or else
   // at the MB end.
-  assign info_early = (state == STATE_DECODE) && !info_sent && !info_valid
+  assign info_early = (state == STATE_DECODE) && !info_sent && info_room
                       && (mb_coded || !first_token);
 
   // ---------------------------------------------------------------------------
-  // sets wanted next, in order; the first missing one is read
+  // the MB that comes next, with the flags it will see
 
-  logic [6:0] want_address [0:3];
-  logic       want_valid [0:3];
-  logic [8:0] left_empty;
-  logic [8:0] above_empty;
-  logic [4:0] block_second;
-  logic [1:0] type_second;
   logic [8:0] next_left;
   logic [8:0] next_above;
-  logic [6:0] first_address;
   logic [4:0] first_block;
   logic [1:0] first_type;
+  logic [3:0] first_start;
+  logic [6:0] first_address;
 
-  // the MB that comes next, with the flags it will see
-  assign next_left  = (next_mode.mb_x == '0) ? 9'd0 : left_flags;
-  assign next_above = above_next_forward ? above_flags : above_next;
+  assign next_left     = (next_mode.mb_x == '0) ? 9'd0 : left_flags;
+  assign next_above    = above_next_forward ? above_flags : above_next;
+  assign first_block   = (next_mode.ymode != B_PRED) ? 5'd24 : 5'd0;
+  assign first_type    = (next_mode.ymode != B_PRED) ? TYPE_Y2 : TYPE_Y_WITH_DC;
+  assign first_start   = {first_type, block_context(first_block, next_left, next_above)};
+  assign first_address = start_address(first_start);
+
+  // set of a block start, from its type and context
+  function automatic logic [87:0] start_lookup(input logic [3:0] start, input logic [87:0] sets [0:3][0:2]);
+    case (start[1:0])
+      2'd0:    return sets[start[3:2]][0];
+      2'd1:    return sets[start[3:2]][1];
+      default: return sets[start[3:2]][2];
+    endcase
+  endfunction
+
+  logic [87:0] first_set;
+  logic [3:0]  block_start_next [0:1];
+
+  assign first_set = start_lookup(first_start, start_set);
 
   always_comb begin
-    first_block = (next_mode.ymode != B_PRED) ? 5'd24 : 5'd0;
-    first_type  = (next_mode.ymode != B_PRED) ? TYPE_Y2 : TYPE_Y_WITH_DC;
-    if (state == STATE_MB_FIRST) begin
-      first_block = (current_mode.ymode != B_PRED) ? 5'd24 : 5'd0;
-      first_type  = (current_mode.ymode != B_PRED) ? TYPE_Y2 : TYPE_Y_WITH_DC;
+    for (int f = 0; f < 2; f++) begin
+      if (state == STATE_MB_WAIT)
+        block_start_next[f] = following_start(first_block, first_type, next_left, next_above, 1'(f));
+      else
+        block_start_next[f] = following_start(block_after, type_after, left_after, above_after, 1'(f));
     end
   end
 
   always_ff @(posedge gclk) begin
     for (int f = 0; f < 2; f++) begin
-      if (state == STATE_MB_FIRST)
-        block_address[f] <= following_address(first_block, first_type, left_flags, above_flags, 1'(f));
-      else if (advance && successor_block_end[bin])
-        block_address[f] <= following_address(block_after, type_after, left_after, above_after, 1'(f));
-    end
-  end
-
-  assign first_address = set_address(first_type, 4'd0,
-                                     (state == STATE_MB_FIRST)
-                                       ? block_context(first_block, left_flags, above_flags)
-                                       : block_context(first_block, next_left, next_above));
-
-  // flags if the block after this one is empty too
-  always_comb begin
-    left_empty   = left_after;
-    above_empty  = above_after;
-    left_empty[left_slot(block_after)]   = 1'b0;
-    above_empty[above_slot(block_after)] = 1'b0;
-    block_second = following_block(block_after);
-    type_second  = following_type(block_after, type_after);
-  end
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      want_address[i] = '0;
-      want_valid[i]   = 1'b0;
-    end
-
-    if (state == STATE_MB_FIRST) begin
-      want_address[0] = first_address;
-      want_valid[0]   = 1'b1;
-    end else if (state == STATE_MB_WAIT) begin
-      want_address[0] = first_address;
-      want_valid[0]   = next_valid && above_next_valid && !next_mode.skip;
-    end else if (state == STATE_DECODE) begin
-      // sets of this cycle's successors
-      want_address[0] = successor_address[0];
-      want_valid[0]   = successor_new_token[0];
-      want_address[1] = successor_address[1];
-      want_valid[1]   = successor_new_token[1];
-
-      // Sets of the bin after. At node 0 the next position's set goes first,
-      // because a block seldom ends at a token's first bin.
-      case (node)
-        4'd0: begin
-          want_address[2] = set_address(plane_type, pos + 4'd1, 2'd0);
-          want_valid[2]   = pos != 4'd15;
-          want_address[3] = set_address(type_second, first_pos(type_second),
-                                        block_context(block_second, left_empty, above_empty));
-          want_valid[3]   = block_after != 5'd23 && block != 5'd23;
-        end
-        4'd1: begin
-          want_address[2] = set_address(plane_type, pos + 4'd2, 2'd0);
-          want_valid[2]   = pos < 4'd14;
-        end
-        4'd2: begin
-          want_address[2] = set_address(plane_type, pos + 4'd1, 2'd1);
-          want_valid[2]   = pos != 4'd15;
-        end
-        NODE_SIGN: begin
-          want_address[2] = next_block_address;
-          want_valid[2]   = block != 5'd23;
-        end
-        default: begin
-          want_address[2] = set_address(plane_type, pos + 4'd1, 2'd2);
-          want_valid[2]   = pos != 4'd15;
-        end
-      endcase
-
-      // the next MB's first set, once the chroma blocks run
-      if (!want_valid[3]) begin
-        want_address[3] = first_address;
-        want_valid[3]   = plane_type == TYPE_CHROMA && next_valid && above_next_valid
-                          && !next_mode.skip;
+      if (mb_start || (advance && successor_block_end[bin])) begin
+        block_address[f] <= start_address(block_start_next[f]);
+        block_set[f]     <= start_lookup(block_start_next[f], start_set);
       end
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // sets wanted next, in order; the first missing one is read
+
+  logic [6:0] want_address [0:2];
+  logic       want_valid [0:2];
+
+  // Successors of this cycle first, then the set that a successor of the
+  // next bin can need. A block start needs no read.
+  always_comb begin
+    want_address[0] = successor_address[0];
+    want_valid[0]   = (state == STATE_DECODE) && successor_new_token[0] && !successor_block_start[0];
+    want_address[1] = successor_address[1];
+    want_valid[1]   = (state == STATE_DECODE) && successor_new_token[1] && !successor_block_start[1];
+    case (node)
+      4'd0: begin
+        want_address[2] = set_address(plane_type, pos + 4'd1, 2'd0);
+        want_valid[2]   = pos != 4'd15;
+      end
+      4'd1, NODE_SIGN: begin
+        want_address[2] = set_address(plane_type, pos + 4'd2, 2'd0);
+        want_valid[2]   = pos < 4'd14;
+      end
+      4'd2: begin
+        want_address[2] = set_address(plane_type, pos + 4'd1, 2'd1);
+        want_valid[2]   = pos != 4'd15;
+      end
+      default: begin
+        want_address[2] = set_address(plane_type, pos + 4'd1, 2'd2);
+        want_valid[2]   = pos != 4'd15;
+      end
+    endcase
+    want_valid[2] = want_valid[2] && state == STATE_DECODE;
+  end
+
   // read choice
-  logic [5:0] want_hits [0:3];
-  logic       want_missing [0:3];
+  logic [5:0] want_hits [0:2];
+  logic       want_missing [0:2];
 
   always_comb begin
     read_wanted  = 1'b0;
     read_address = '0;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = 2; i >= 0; i--) begin
       want_hits[i]    = holders(want_address[i], source_tag, source_valid);
       want_missing[i] = want_valid[i] && want_hits[i] == '0;
       if (want_missing[i]) begin
@@ -859,7 +877,7 @@ module token_decoder
     for (int i = 3; i >= 0; i--) begin
       logic held;
       held = 1'b0;
-      for (int k = 0; k < 4; k++)
+      for (int k = 0; k < 3; k++)
         held = held | (want_valid[k] && want_hits[k][i + 1]);
       if (!held) begin
         victim       = 2'(i);
@@ -917,14 +935,8 @@ module token_decoder
   // set loaded as the current token's: the successor taken, or the MB's first
   // Both successors' sets are formed before the bin, which then steers only
   // the last 2:1 multiplexer.
-  logic [5:0]  first_hits;
-  logic [87:0] first_set;
-
-  assign first_hits = holders(first_address, source_tag, source_valid);
-  assign first_set  = set_of_hits(first_hits, source_set);
-
   always_ff @(posedge gclk) begin
-    if (state == STATE_MB_FIRST && first_hits != '0)
+    if (mb_start)
       current_set <= first_set;
     else if (advance && successor_new_token[bin])
       current_set <= successor_set[bin];
@@ -958,7 +970,7 @@ module token_decoder
     event_magnitude = pending_magnitude;
     event_negative  = pending_negative;
     if (state == STATE_SKIP) begin
-      event_valid     = fifo_room && (skip_index != 5'd23 || info_room);
+      event_valid     = skip_room;
       event_block_end = 1'b1;
       event_has_value = 1'b0;
       event_block     = skip_index;
@@ -1040,7 +1052,6 @@ module token_decoder
   // ---------------------------------------------------------------------------
   // above contexts: write back at each MB end, read one MB ahead
 
-  logic       above_write_pending;
   logic [6:0] above_write_column;
   logic [8:0] above_write_flags;
   logic       above_read_pending;
@@ -1061,11 +1072,10 @@ module token_decoder
   logic skip_done;
 
   assign mb_start   = (state == STATE_MB_WAIT) && next_valid && above_next_valid
-                      && !above_write_pending && start_state == START_IDLE;
+                      && start_state == START_IDLE;
   assign row_switch = mb_start && next_mode.mb_x == '0 && next_mode.mb_y != '0
                       && cfg.log2_parts != 2'd0;
-  assign skip_done  = (state == STATE_SKIP) && fifo_room
-                      && skip_index == 5'd23 && info_room;
+  assign skip_done  = (state == STATE_SKIP) && skip_index == 5'd23 && skip_room;
   assign mb_end     = (advance && successor_mb_end[bin]) || skip_done;
 
   // The next record is read where it waits at the mode port and is taken at
@@ -1265,12 +1275,8 @@ module token_decoder
   end
 
   // first set of a new MB
-  always_comb begin
-    prob_load       = 1'b0;
-    prob_load_value = first_set[7:0];
-    if (state == STATE_MB_FIRST && first_hits != '0)
-      prob_load = 1'b1;
-  end
+  assign prob_load       = mb_start && !next_mode.skip;
+  assign prob_load_value = first_set[7:0];
 
   // control registers
   always_ff @(posedge gclk) begin
@@ -1281,7 +1287,6 @@ module token_decoder
       above_read_pending  <= 1'b0;
       above_read_wait     <= 1'b0;
       above_write_pending <= 1'b0;
-      info_valid          <= 1'b0;
       info_sent           <= 1'b0;
       last_mb_done        <= 1'b0;
       warning             <= 1'b0;
@@ -1291,9 +1296,6 @@ module token_decoder
         warning <= 1'b1;
       if (config_start && any_short)
         warning <= 1'b1;
-
-      if (info_valid && info_ready)
-        info_valid <= 1'b0;
 
       // mode record one MB ahead, with its above flags
       if (next_arrives) begin
@@ -1338,22 +1340,16 @@ module token_decoder
             mb_coded     <= 1'b0;
             info_sent    <= 1'b0;
             skip_index   <= (next_mode.ymode != B_PRED) ? 5'd24 : 5'd0;
+            current_tag  <= first_address;
+            node         <= NODE_EOB;
+            pos          <= 4'd0;
+            block        <= first_block;
+            plane_type   <= first_type;
+            first_token  <= 1'b1;
             if (next_mode.skip)
               state <= STATE_SKIP;
             else
-              state <= STATE_MB_FIRST;
-          end
-        end
-
-        STATE_MB_FIRST: begin
-          if (first_hits != '0) begin
-            current_tag <= first_address;
-            node        <= NODE_EOB;
-            pos         <= 4'd0;
-            block       <= first_block;
-            plane_type  <= first_type;
-            first_token <= 1'b1;
-            state       <= STATE_DECODE;
+              state <= STATE_DECODE;
           end
         end
 
@@ -1382,7 +1378,7 @@ module token_decoder
         end
 
         STATE_SKIP: begin
-          if (fifo_room && (skip_index != 5'd23 || info_room)) begin
+          if (skip_room) begin
             skip_index <= following_block(skip_index);
             if (skip_index == 5'd23) begin
               left_flags[7:0]  <= 8'd0;
@@ -1401,10 +1397,8 @@ module token_decoder
       endcase
 
       // MB record, early or at the MB end
-      if (info_load) begin
-        info_valid <= 1'b1;
-        info_sent  <= 1'b1;
-      end
+      if (info_load)
+        info_sent <= 1'b1;
 
       // above flags of the finished MB
       if (mb_end) begin
@@ -1422,7 +1416,6 @@ module token_decoder
 
   // MB records, each under a clock gate of its own
   logic mode_clk;
-  logic info_clk;
 
   assign info_load = info_early || (mb_end && !info_sent);
 
@@ -1433,21 +1426,61 @@ module token_decoder
     .gclk    (mode_clk)
   );
 
-  clock_gate u_info_clock_gate (
-    .clk     (clk),
-    .enable  (rst || (unit_enable && info_load)),
-    .scan_en (scan_en),
-    .gclk    (info_clk)
-  );
-
   always_ff @(posedge mode_clk) begin
     current_mode <= next_mode;
   end
 
-  always_ff @(posedge info_clk) begin
-    info.mode          <= current_mode;
-    info.coded         <= (state == STATE_DECODE) && (mb_coded || block_flag);
-    info.last_in_frame <= current_mode.mb_x == cfg.mb_cols_m1 && current_mode.mb_y == cfg.mb_rows_m1;
+  // MB records for the transform, a few MBs deep, so the decoder can run
+  // ahead while the stages behind it work through MBs of few bins
+  localparam int INFO_POINTER_BITS = $clog2(INFO_DEPTH);
+
+  mb_info_t                     info_record;
+  mb_info_t                     info_entries [0:INFO_DEPTH-1];
+  logic [INFO_POINTER_BITS-1:0] info_write_pointer;
+  logic [INFO_POINTER_BITS-1:0] info_read_pointer;
+  logic                         info_take;
+
+  assign info_record.mode          = current_mode;
+  assign info_record.coded         = (state == STATE_DECODE) && (mb_coded || block_flag);
+  assign info_record.last_in_frame = current_mode.mb_x == cfg.mb_cols_m1 && current_mode.mb_y == cfg.mb_rows_m1;
+
+  for (genvar i = 0; i < INFO_DEPTH; i++) begin : g_info
+    logic     entry_clk;
+    mb_info_t stored;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (rst || (unit_enable && info_load && info_write_pointer == INFO_POINTER_BITS'(i))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= info_record;
+    end
+
+    assign info_entries[i] = stored;
+  end
+
+  assign info_valid = info_count != '0;
+  assign info       = info_entries[info_read_pointer];
+  assign info_take  = info_valid && info_ready;
+
+  always_ff @(posedge gclk) begin
+    if (rst || frame_start) begin
+      info_write_pointer <= '0;
+      info_read_pointer  <= '0;
+      info_count         <= '0;
+    end else begin
+      if (info_load)
+        info_write_pointer <= info_write_pointer + 1'b1;
+      if (info_take)
+        info_read_pointer <= info_read_pointer + 1'b1;
+      if (info_load && !info_take)
+        info_count <= info_count + 1'b1;
+      else if (info_take && !info_load)
+        info_count <= info_count - 1'b1;
+    end
   end
 
   // the first MB of a frame has no column to forward from

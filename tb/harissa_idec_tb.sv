@@ -73,8 +73,9 @@ module harissa_idec_tb #(
   localparam int TOKEN_RATE_PERCENT = 98;
   localparam int TOKEN_RATE_SLACK_PERCENT = 25;
 
-  // margin of test=bin_rate over one core cycle a bin, in percent
+  // margin of test=bin_rate over its cycle allowance, in percent
   localparam int BIN_RATE_PERCENT = 3;
+  localparam int MB_COUNT_MAX = 1 << 16;
 
   // frames of the last case of test=token_requests
   localparam int TOKEN_REPEATS = 8;
@@ -1398,19 +1399,24 @@ module harissa_idec_tb #(
 `endif
   endtask
 
-  // Above the stage budget the token decoder must take one bin a core cycle,
-  // so each case is held to its own token bins an MB, or to the budget where
-  // that is higher. The window runs from the alpha packet of MB mb_cols to
-  // that of MB mb_count - 5, which leaves out the first MB row (no above row)
-  // and the pipeline drain; meta words 13 and 14 give its bins and MB steps.
+  // Each MB may take its token bins in core cycles, or the stage budget where
+  // that is higher, so a case is held to the sum of those over its window.
+  // The window runs from the alpha packet of MB mb_cols to that of MB
+  // mb_count - 5, which leaves out the first MB row (no above row) and the
+  // pipeline drain. Meta words 13 and 14 give its bins and MB steps, and the
+  // bins file gives the token bins of every MB.
   task automatic test_bin_rate();
-    int     first;
-    int     last;
-    int     budget;
-    real    bins_per_mb;
-    real    cycles_per_mb;
-    real    limit;
-    string  over;
+    int          first;
+    int          last;
+    int          budget;
+    logic [31:0] mb_bins [0:MB_COUNT_MAX-1];
+    longint      allowed;
+    longint      window_bins;
+    int          file;
+    real         bins_per_mb;
+    real         cycles_per_mb;
+    real         limit;
+    string       over;
     over = "";
     lanes_reported = 0;
     measure_alpha = 1'b1;
@@ -1433,17 +1439,31 @@ module harissa_idec_tb #(
         fail($sformatf("%0d alpha packets, the window needs %0d", alpha_header_cycles.size(), last + 1));
       if (lanes_reported == 0) fail("no capability status");
 
+      file = $fopen({vector_dir, case_names[i], ".bins.hex"}, "r");
+      if (file == 0) fail({"no bins file for case ", case_names[i]});
+      $fclose(file);
+      foreach (mb_bins[mb]) mb_bins[mb] = '0;
+      $readmemh({vector_dir, case_names[i], ".bins.hex"}, mb_bins, 0, meta[8] - 1);
+      budget = STAGE_BUDGET_X_LANES / lanes_reported;
+      allowed = 0;
+      window_bins = 0;
+      for (int mb = first + 1; mb <= last; mb++) begin
+        allowed += longint'(mb_bins[mb] > budget ? mb_bins[mb] : budget);
+        window_bins += longint'(mb_bins[mb]);
+      end
+      if (window_bins != longint'(meta[13]))
+        fail($sformatf("bins file of %s gives %0d bins in the window, meta word 13 %0d", case_names[i], window_bins,
+                       meta[13]));
       bins_per_mb = real'(meta[13]) / real'(meta[14]);
       cycles_per_mb = real'(alpha_header_cycles[last] - alpha_header_cycles[first]) / real'(meta[14]);
-      budget = STAGE_BUDGET_X_LANES / lanes_reported;
-      limit = bins_per_mb > real'(budget) ? bins_per_mb : real'(budget);
-      limit = limit * real'(100 + BIN_RATE_PERCENT) / 100.0;
-      note($sformatf("bin rate: %s, %.1f token bins an MB, %.1f core cycles an MB, at most %.1f at LANES = %0d",
-                     case_names[i], bins_per_mb, cycles_per_mb, limit, lanes_reported));
+      limit = real'(allowed) / real'(meta[14]) * real'(100 + BIN_RATE_PERCENT) / 100.0;
+      note($sformatf("bin rate: %s, %.1f token bins an MB, %.1f core cycles an MB, allowance %.1f, at most %.1f at LANES = %0d",
+                     case_names[i], bins_per_mb, cycles_per_mb, real'(allowed) / real'(meta[14]), limit,
+                     lanes_reported));
       if (cycles_per_mb > limit) over = {over, " ", case_names[i]};
     end
     if (over != "")
-      fail({"bin rate over one core cycle a bin plus ", $sformatf("%0d%%", BIN_RATE_PERCENT), " on", over});
+      fail({"bin rate over its allowance plus ", $sformatf("%0d%%", BIN_RATE_PERCENT), " on", over});
   endtask
 
   task automatic test_frames(input bit report);
@@ -2077,9 +2097,8 @@ module harissa_idec_tb #(
   always @(posedge clk_core) begin
     if (token_probe) begin
       token_bins += longint'(dut.u_token.advance);
-      token_decode_cycles += longint'(dut.u_token.state == 3'd4 && dut.u_token.fifo_room
-                                      && (dut.u_token.info_room || dut.u_token.info_sent
-                                          || dut.u_token.block != 5'd23));
+      token_decode_cycles += longint'(dut.u_token.state == 3'd3 && dut.u_token.fifo_room
+                                      && (dut.u_token.end_room || dut.u_token.block != 5'd23));
     end
   end
 
