@@ -50,11 +50,13 @@ def case_vectors(name, out_dir):
     token_bins = 0
     window_bins = 0
     window_steps = 0
+    mb_bins = [0]
     if result.frame is not None:
         parts = result.frame.header.num_parts
         traced = decode_frame(frame_bytes, keep_traces=True)
         mode_bins = max(mb.mode_bins for mb in traced.mbs)
         token_bins = max(mb.token_bins for mb in traced.mbs)
+        mb_bins = [mb.token_bins for mb in traced.mbs]
 
         # MB steps from the alpha packet of MB mb_cols to that of MB mb_count - 5
         mb_count = len(traced.mbs)
@@ -68,6 +70,7 @@ def case_vectors(name, out_dir):
     alpha_lines = ['%02x' % b for b in alpha_stream] if alpha_stream is not None else ['00']
     write_lines(base + '.alpha.hex', comment, alpha_lines)
     write_lines(base + '.pix.hex', comment, [beat.hex() for beat in result.beats])
+    write_lines(base + '.bins.hex', comment, ['%08x' % bins for bins in mb_bins])
     # meta words 0 to 14, read by index in the bench
     meta = [len(frame_bytes), width, height, int(alpha_stream is not None), method,
             len(alpha_stream) if alpha_stream is not None else 0, len(result.beats),
