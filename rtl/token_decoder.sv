@@ -261,6 +261,7 @@ module token_decoder
   logic        info_load;
   logic [4:0]  skip_index;
   logic        above_write_pending;
+  logic        mb_start;
 
   // probability set of the current token, node k in bits [8k+7:8k]
   logic [87:0] current_set;
@@ -1066,7 +1067,6 @@ module token_decoder
   // ---------------------------------------------------------------------------
   // MB sequencing
 
-  logic mb_start;
   logic mb_end;
   logic row_switch;
   logic skip_done;
