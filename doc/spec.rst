@@ -57,6 +57,17 @@ stages. In steady state each stage must finish an MB within 512/LANES cycles
 each runs at one bin per cycle, so an MB of more than 512/LANES bins takes one
 cycle a bin there. A B_PRED MB has at most 119 mode bins, which fits the
 budget up to LANES = 4.
+
+A frame can mix MBs above and below the budget, so each MB is allowed the
+larger of its token bins and 512/LANES cycles. The coefficient FIFO and the
+queue of MB records let the token decoder run ahead over MBs of few bins
+while the transform and reconstruction work through them at their own rate,
+but a dense MB that follows a long run of such MBs waits once those buffers
+are full. On ``tokens_256x64_alpha``, whose window holds MBs of 25 bins and
+of about 2,700 bins, an MB takes 997.8 core cycles at LANES = 2 against
+921.3 bins and 1,050.0 allowed MB by MB, and 933.1 at LANES = 8 against
+941.2 allowed (``test=bin_rate`` in ``make bench-lanes`` at 5e0bee0).
+
 The sign-off figure is ``mb_cycles`` x ``lanes`` of at most 512 on the
 sustained workload with alpha.
 
@@ -612,15 +623,24 @@ bits [8k+7:8k]). Writes happen only while ``cfg_valid`` is low.
 
 The probability set of the current token (eleven probabilities, 88 bits) is
 held in flops. A bin advances only when the sets of both of its successors are
-at hand, in the current set, in one of four store entries, or on the memories'
-read port, which gives one set a cycle. Each cycle the decoder lists the sets
-that the next two bins can need, in this order: this bin's two successors,
-then one or two sets of the bin after. At the first node of a token the next
-position's set (context 0) comes before the set of the block after next,
-because a token rarely ends its block there. The first listed set that is not
-at hand is read, and it lands in an entry that holds no listed set. On
-``tokens_256x64_alpha`` (about 632 bins an MB) the decoder then waits for a
-set in under 1% of its decoding cycles.
+at hand. The twelve sets that can start a block (the first position of each
+type, contexts 0 to 2) are also kept in flops, captured as the parser writes
+them. When a block starts, the sets of the block after it, for either value
+of its nonzero flag, are copied from there into two registers, so a block end
+takes its set from a register and an MB start takes its first set straight
+from the twelve. Every other set is found in the current set, in one of four
+store entries, or on the memories' read port, which gives one set a cycle.
+Each cycle the decoder lists this bin's successors that start a token inside
+the block, then the one set that a successor of the next bin can need (for
+example the next position's context 0 set at a token's first node). The
+first listed set that is not at hand is read, and it lands in an entry that
+holds no listed set. Since every node needs at most one new set for the bin
+after, the decoder does not wait for a set except where a row switch takes
+the memories' port.
+
+Between two MBs the decoder spends one cycle in ``STATE_MB_WAIT``. The last
+block of an MB waits while the previous MB's above flags are still being
+written, which the context memory's arbiter makes rare.
 
 It takes mode records, requests and buffers the token partitions (two buffers,
 tags 1 and 2), and decodes the 25 blocks of each MB in the format's order: Y2
@@ -636,13 +656,17 @@ Outputs:
   order, one entry per nonzero coefficient in decoding order, the last with
   ``block_end``; a block without nonzero coefficients gives one entry with
   ``has_value`` = 0 and ``block_end`` = 1. A skipped MB gives such an entry
-  for each of its blocks (24, or 25 with Y2).
-* ``info_valid``, ``info_ready``, ``info`` (``mb_info_t``): one record per MB.
-  The record is sent as soon as its ``coded`` flag is final: at the MB's
-  first token, or at the MB's end when no block has a token. The transform
-  takes it when the MB's first Y block enters its output register, and the coefficient FIFO cannot
-  hold every entry of a large MB, so a record held to the MB's end would
-  deadlock the two units. ``coded`` is set when some
+  for each of its blocks (24, or 25 with Y2). The coefficient FIFO has 64
+  entries. Inside it, empty blocks in a row of one MB share one entry, which
+  the read side gives out again as one entry per block, so an MB without
+  coefficients takes one entry while the stages behind are busy.
+* ``info_valid``, ``info_ready``, ``info`` (``mb_info_t``): one record per MB,
+  through a queue of four records. A record is sent as soon as its
+  ``coded`` flag is final: at the MB's first token, or at the MB's end when
+  no block has a token. The transform takes it when the MB's first Y block
+  enters its output register, and the coefficient FIFO cannot hold every
+  entry of a large MB, so a record held to the MB's end would deadlock the
+  two units. ``coded`` is set when some
   block of the MB had a token before its end of block (the format's
   reference decoder sets bit 31 of its end-of-block mask for the same case).
 * ``warning``: a partition was read past its end in this frame (zeros were

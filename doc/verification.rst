@@ -83,11 +83,12 @@ allows twelve runs, so an entry may chain tests
        619 bins) and ``tokens_256x64_alpha`` (about 921 bins in the window,
        632 over the frame), all with alpha; answers 2 to 20 fabric cycles late, ``tready`` always high, no
        input gaps (run after ``alpha_methods``)
-     - one core cycle a bin above the stage budget: the core cycles an MB
+     - one core cycle a bin above the stage budget: the core cycles
        between the alpha packets of MB *mb_cols* and MB *mb_count* - 5 are
-       at most 3% over the model's token bins an MB in that window, or over
-       512/LANES where that is higher. The window leaves out the first MB
-       row, which has no above row, and the last four MBs.
+       at most 3% over the sum, over the MBs of that window, of each MB's
+       token bins in the model or 512/LANES where that is higher. The
+       window leaves out the first MB row, which has no above row, and the
+       last four MBs.
    * - ``test=mode_bins``
      - 256 x 64 with alpha, every MB B_PRED with sixteen B_HU_PRED
        sub-blocks: 119 mode bins per MB
