@@ -954,7 +954,8 @@ nothing padded or cut. Run record 04 measured the units, and the frozen RTL
 The own cell-count check holds the placed design to the corrected plan
 within 10%. Clock-tree and hold buffers come on top of the plan and are the
 flow's to keep small. A scan flop costs 0.36 um2, so no stage buffer larger
-than one 4x4 block or the coefficient FIFO is held in flops.
+than one 4x4 block is held in flops, except the coefficient FIFO and the
+token decoder's four MB records.
 
 Closure margins
 ---------------
