@@ -411,17 +411,20 @@ the mutant sends an abort beat for the packet that the fabric reset has
 already closed ("stream still active during a fabric reset").
 
 Three survivors remain, and none of them shows at the ports with the default
-of two lanes:
+of two lanes. The draw numbers 94 and 102 became 95 and 103 at 5e0bee0,
+whose token decoder and coefficient FIFO changes add mutants ahead of them;
+the mutated lines are the same (``signoff run --only
+lock,design,bench,coverage,mutants`` at b709ff7):
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no port shows it
-   * - 94, loop filter sequencer, ``state != IDLE`` in ``busy`` stuck at 1
+   * - 95, loop filter sequencer, ``state != IDLE`` in ``busy`` stuck at 1
      - The gate held open while idle, as above; the gating checks fail on
        it in all five runs.
-   * - 102, token buffer, ``dropping`` stuck at 0 in the gate of slot 0
+   * - 103, token buffer, ``dropping`` stuck at 0 in the gate of slot 0
      - Dropped beats load the slot, as above; the gating check fails on it
        in ``partitions``.
    * - 5, alpha unfilter, ``~write_pending_q`` stuck at 1 in ``hand_over``
@@ -438,7 +441,7 @@ of two lanes:
 
 For each of the three, the mutant bench gave the same handshakes, in the same
 cycles and with the same data, at all three ports as the unmutated design in
-``partitions``, where mutant 5 hands over early twice. For 94 and 102 this
+``partitions``, where mutant 5 hands over early twice. For 95 and 103 this
 also held in ``late_answer``, ``modes`` and ``core_reset``, and for 5 in
 ``alpha_methods`` and ``alpha_recovery``. Sign-off runs only the design's
 default of two lanes, so it counts all three as survivors.
