@@ -98,7 +98,7 @@ under ``runs/``.
        specification; placed target 1,050 ps; the fallback of one-bin
        speculation is not built.
      - ``make bin-loop-reports`` at SS on the placed and the final database
-       (missed in run 29: 1,145.5 ps and 1,105.0 ps on the final
+       (missed in run 30: 1,138.6 ps and 1,069.9 ps on the final
        extraction, both meeting the clock; listed in ``signoff/pending``);
        unit bench ``tb/unit/token`` against the model at one bin per cycle
    * - R8

@@ -194,14 +194,16 @@ gave 51.3 mW at TT on the sustained workload:
 
 Sign-off's ``macro_power_mw`` of 35.3 mW is the sum of the last two rows, not
 the specification's loads alone. The integrator's power budget should use the
-signed-off total of 51.3 mW, which is also the power behind the IR-drop
-figure above. It counts the SRAMs twice over (their models and the
+signed-off total of the head, 52.4 mW in run 30 (below), which is also the
+power behind the IR-drop figure above. It counts the SRAMs twice over (their models and the
 specified loads), so it is an upper bound; a budget that takes the
 specification's loads as the whole SRAM power would be 31.6 mW.
 Run 27 (b48714f, the registered tile store and the reset copies) gave 51.5
 mW: 16.2 mW of standard cells and the same 35.3 mW of SRAMs. Run 29
 (582ea37, the bin loops in SLVT) gave 51.9 mW: 16.6 mW of standard cells,
-1.5 mW of it leakage at TT, and the same 35.3 mW of SRAMs.
+1.5 mW of it leakage at TT, and the same 35.3 mW of SRAMs. Run 30 (5e0bee0,
+the token decoder's block start sets and MB record queue) gave 52.4 mW:
+17.1 mW of standard cells and the same 35.3 mW of SRAMs.
 
 Clocks
 ------

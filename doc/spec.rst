@@ -203,9 +203,9 @@ path at SS, as data arrival less the launch clock's arrival with the SDC's
 derates, and the loop's worst setup slack. It is written for the placed
 database and for the final one with its extraction, and ``make signoff``
 runs it. The target is reported, not enforced, and both loops miss it. On
-run 29's final extraction the token loop reads 1,145.5 ps and the mode loop
-1,105.0 ps, with 39.3 and 18.7 ps of wire, so the miss is in the logic, and
-both meet the clock (+30.4 and +62.8 ps of setup). The plan's fallback of one
+run 30's final extraction the token loop reads 1,138.6 ps and the mode loop
+1,069.9 ps, with 22.8 and 19.2 ps of wire, so the miss is in the logic, and
+both meet the clock (+31.3 and +89.6 ps of setup). The plan's fallback of one
 bin of speculation is not built. The miss stands in ``signoff/pending``.
 
 Memories

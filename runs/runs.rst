@@ -419,3 +419,15 @@ the stage was not reached.
      - 19 after the tree, 942 at global route, 259 and 9 in the ECO passes
      - 332.3 to 512.3 (final)
      - 180.0 (final)
+   * - 30-bin-rate
+     - clean checkout of 5e0bee0; ``make signoff`` at the defaults; 15-core AMD EPYC (family 25, model 1, no AVX-512), 14 flow threads
+     - ``make signoff``: SIGNOFF PASS (28 passed); own checks: clock tree fails
+     - +0.0311 (final; +0.0075 after the first ECO pass)
+     - 0
+     - +0.0100 (FF)
+     - 0
+     - 0
+     - 14,542 final
+     - 2,034 after the tree, 410 at global route, 259 and 12 in the ECO passes
+     - 357.3 to 541.9 (final)
+     - 184.7 (final)

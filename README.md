@@ -8,7 +8,7 @@ block, `harissa_idec`, on ASAP7 at 800 MHz with ten SRAM macros; the line
 buffers were rebanked onto pairs of 256x128 macros after the memory release
 withdrew the 256x256 shape (`doc/rebanking.rst`).
 
-![Routed layout of run 29 (582ea37): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
+![Routed layout of run 30 (5e0bee0): SRAMs green, standard cells beige under the M8 and M9 straps](runs/layout_routed.png)
 
 **Release 1.0** is commit 2271c4e at LANES = 2 (`doc/release.rst`). Its
 figures come from run 17, a `make signoff` of that commit from a clean
@@ -24,25 +24,52 @@ PASS** (29 passed) (`runs/23-release-1.1.rst`). A clean rebuild of 782b251
 on the same kind of machine also gave SIGNOFF PASS from both, with +5.5 ps
 of setup and 62.45 ps of port skew against 62.5 (`doc/release.rst`).
 
-**No release after 1.1.** The head is signed off by run 29 but not
+**No release after 1.1.** The head is signed off by run 30 but not
 declared a release: `make release-check` was not run on its build.
 
-**Status of the head: SIGNOFF PASS on run 29, not signed off on the
-project's own checks.** Run 29, `make signoff HANDOFF_RUN=29` at the
+**Status of the head: SIGNOFF PASS on run 30, not signed off on the
+project's own checks.** Run 30, `make signoff HANDOFF_RUN=30` at the
 Makefile's defaults (14 flow threads, 12 sign-off jobs) from a clean
-checkout of f682e21 on a 15-core AMD EPYC (family 25, model 1, no AVX-512),
-gave **SIGNOFF PASS** (28 passed) in 3 h 21 min. The checkout was moved to
-582ea37 before the sign-off step, with no flow input changed, so its
-sign-off and hand-off views are of 582ea37; later commits change records
-and documents only (`runs/29-port-faults-and-bin-loops.rst`). Setup is
-+30.7 ps at SS and hold +10.0 ps at FF, the core clock's port registers sit
-17.6 ps from its mean at SS (68.3 ps in run 27) and clock-pin slew reads
-40.8 ps at TT (80.7 ps). Of the own checks six pass and the clock tree
-check fails on its aims for the core clock (332.3 to 512.3 ps of insertion
-and 180.0 ps of skew at SS, against 450 and 100). Both bin loops miss their
-placed target of 1,050 ps (1,145.5 and 1,105.0 ps on the final extraction).
-These, the token rate at LANES = 2 and the rate at lane counts other than 2
-and 4 stand in `signoff/pending` with their causes.
+checkout of 5e0bee0 on a 15-core AMD EPYC (family 25, model 1, no AVX-512),
+gave **SIGNOFF PASS** (28 passed) in 3 h 17 min; later commits change
+records and documents only (`runs/30-bin-rate.rst`). Setup is +31.1 ps at
+SS and hold +10.0 ps at FF, the core clock's port registers sit 28.1 ps
+from its mean at SS and clock-pin slew reads 49.7 ps at TT. Of the own
+checks six pass and the clock tree check fails on its aims: the core clock
+reads 357.3 to 541.9 ps of insertion and 184.7 ps of skew at SS, against
+450 and 100, and the fabric clock 101.9 ps of skew at SS. Both bin loops
+miss their placed target of 1,050 ps (1,138.6 and 1,069.9 ps on the final
+extraction). These, the rate of a frame that mixes dense MBs with runs of
+MBs of few bins at LANES = 2, and the rate at lane counts other than 2 and
+4 stand in `signoff/pending` with their causes.
+
+**Changes in run 30's design.** Above the stage budget the token decoder
+now decodes one bin a cycle across block ends and MB starts (b667cda,
+5e0bee0; `doc/spec.rst`, Token decoder):
+
+- The twelve probability sets that can start a block are held in flops,
+  written with the probability memories, so a block end or an MB start
+  needs no read. Most block ends had cost a cycle waiting for the set of
+  the block after.
+- An MB starts one cycle after the previous MB's last bin (three before).
+- MB records go through a queue of four, and a row of empty blocks of one
+  MB takes one entry of the coefficient FIFO.
+
+The bench's `bin_rate` test holds four frames to one core cycle a bin, or
+to 512/LANES for an MB of fewer bins, within 3% over the MBs of a steady
+window, measured at the ports. It fails on the RTL before the change at
+LANES = 2 and 8 and passes after it (`make bench-lanes` at 5e0bee0):
+
+| Frame | Bins an MB | LANES = 2, before / after | LANES = 8, before / after |
+|---|---|---|---|
+| `rate_i16_512x64` | 313.0 | 340.4 / 314.4 | 340.4 / 314.4 |
+| `rate_sparse_512x64` | 125.0 | 220.3 / 220.1 (256 allowed) | 152.0 / 126.4 |
+| `rate_mixed_256x64` | 618.7 | 641.8 / 620.6 | 641.7 / 620.5 |
+| `tokens_256x64_alpha` | 921.3 | 1,007.4 / 997.8 (1,050.0 allowed) | 954.8 / 933.1 (941.2 allowed) |
+
+The change adds 4,762 cells at synthesis (91,568), most of them the
+twelve sets and their lookups; the placed count is 8.6% over the plan of
+85,000, inside the own check's 10%.
 
 **Changes in run 29's design.** Each was found by a test at the ports and
 has a bench case that fails on the RTL before it and passes after it at
@@ -56,16 +83,14 @@ LANES = 2 and 8 (`doc/verification.rst`):
   shortest legal `rst_core_n` pulse is two fabric cycles (`short_core_reset`;
   `doc/interface.rst`, Resets).
 - A token buffer's waiting request keeps the token decoder's clock gate
-  open, so it is taken once (`token_requests`); the set store reads the next
-  position's set first at a token's first node, which took the decoder from
-  0.952 to 0.992 bins a decoding cycle (`token_rate`).
+  open, so it is taken once (`token_requests`).
 - The packer's chroma height holds 14 bits, so a height of 16,383 sends its
   chroma packets (`tall`).
 - The first partition's own bits are counted against its size, so reading
   past its end sets the frame done warning (`first_warning`), and a first
   partition under two bytes is decoded from zeros, as the format's decoder
   does (`one_byte`).
-- The SLVT share is an own check on the final netlist (10.5% in run 29),
+- The SLVT share is an own check on the final netlist (12.9% in run 30),
   and synthesis stops on it; every cell between the bin loops' registers is
   SLVT (`make bin-loop-reports`).
 
@@ -106,39 +131,40 @@ on every machine. Release 1.0 stays declared as it was, with this note.
 
 ## Targets and measured results
 
-Figures from run 29's `make signoff` (sign-off of 582ea37) unless a row
+Figures from run 30's `make signoff` (sign-off of 5e0bee0) unless a row
 says otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model (twelve runs, some of chained tests); the model matches dwebp byte for byte on the images that dwebp decodes and gives the expected error or warning on the error and short-partition frames | sign-off bench, run 29; `make model-check` |
-| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 438 (219 x 2) on the workload; 452 (226 x 2) on 119 mode bins per MB | sign-off bench, run 29; `make bench-lanes LANES=2` at 6441078 |
+| Function | decodes VP8 key frames with alpha bit-exactly | 16 of 16 bench items pass against the model (twelve runs, some of chained tests); the model matches dwebp byte for byte on the images that dwebp decodes and gives the expected error or warning on the error and short-partition frames | sign-off bench, run 30; `make model-check` |
+| Throughput, `mb_cycles` x `lanes`, LANES = 2 as built | at most 512 | 438 (219 x 2) on the workload; 452 (226 x 2) on 119 mode bins per MB | sign-off bench, run 30; `make bench-lanes LANES=2` at 6441078 |
 | Throughput at LANES = 4 | at most 512 | 484 (121 x 4) on the workload; 504 (126 x 4) on 119 mode bins per MB; all 12 bench tests pass | `make bench-lanes LANES=4` at 9b63164 |
 | Throughput at LANES = 8 | at most 512 | 864 (108 x 8) on the workload; 120 cycles for 119 mode bins per MB, so `mode_bins` fails; a listed miss, since an MB's 256 alpha bytes take 102.4 core cycles on the 32-bit alpha stream at 500 MHz | `make bench-lanes LANES=8` at 9b63164 |
+| Token rate above the stage budget | one core cycle a bin | within 3% of each MB's bins (or 512/LANES) on four frames at LANES = 2 and 8 (`bin_rate`); 1.000 bins a decoding cycle in the token decoder | sign-off bench, run 30; `make bench-lanes` at 5e0bee0 |
 | Throughput at LANES = 3, 5, 6, 7 | at most 512 | 606 (202 x 3), 540, 648 and 756 (108 x 5, 6, 7) on the workload; listed misses | `make bench-lanes` at 9b63164 |
-| Setup at SS | no violation | +30.7 ps (met); worst path `u_recon/block_above[57]` to `u_recon/write_predicted[15]` | sign-off slack |
-| Hold at SS, TT and FF | no violation | +17.9 ps at SS, +15.9 ps at TT, +10.0 ps at FF (met) | sign-off slack |
+| Setup at SS | no violation | +31.1 ps (met); worst path `u_transform/g_row[0].u_row.add_b_wide[2]` to `u_transform/assembly[121]` | sign-off slack |
+| Hold at SS, TT and FF | no violation | +14.9 ps at SS, +14.9 ps at TT, +10.0 ps at FF (met) | sign-off slack |
 | Slew and capacitance | Liberty's and the SDC's | no violation (13 of 13 items) | sign-off electrical |
-| Clock-pin slew at TT | at most 60 ps | 40.8 ps (met; 80.7 ps in run 27) | sign-off clocks |
-| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 17.6 ps at SS, 19.8 at TT, 20.3 at FF, 0 of 30 over (met; 68.3 ps in run 27); fabric clock 23.1 ps against 100 | sign-off clocks |
-| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | core clock 332.3 to 512.3 ps, skew 180.0 ps at SS, 117.9 ps at FF (a listed miss); fabric clock 77.8 ps at SS (met); 1,229 hold buffers (19 after the tree, 942 at global route, 259 and 9 in the ECO passes) | own check and the stages' logs |
-| Global route overflow, M2 to M7 | none | 0 (867,262 um of wire) | run 29 |
-| Detailed route | no violation | 0 at the route and after each ECO pass's route | run 29; sign-off routing |
+| Clock-pin slew at TT | at most 60 ps | 49.7 ps (met; 40.8 ps in run 29) | sign-off clocks |
+| Port skew | registers on port paths within 5% of the period of the mean clock arrival | core clock 28.1 ps at SS, 24.4 at TT, 21.8 at FF, 0 of 30 over (met; 17.6 ps in run 29); fabric clock 47.5 ps against 100 | sign-off clocks |
+| Clock tree | insertion under 450 ps and skew under 100 ps at SS, fewer than 3,000 hold buffers | core clock 357.3 to 541.9 ps, skew 184.7 ps at SS, 87.5 ps at FF (a listed miss); fabric clock 101.9 ps at SS (a listed miss, 77.8 ps in run 29); 2,715 hold buffers (2,034 after the tree, 410 at global route, 259 and 12 in the ECO passes) | own check and the stages' logs |
+| Global route overflow, M2 to M7 | none | 0 (935,116 um of wire) | run 30 |
+| Detailed route | no violation | 0 at the route and after each ECO pass's route | run 30; sign-off routing |
 | DRC, LVS | sign-off's | pass (the kit has no LVS deck, so metal and vias are traced to the cells' pins) | sign-off drc and lvs |
-| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 16,460 of 16,531 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
+| RTL against the netlist | sign-off's | pass: 152 of 152 outputs and 18,014 of 18,050 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles | sign-off rtl |
 | Equivalence, crossings, structure, gate-level simulation | sign-off's | pass | sign-off |
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
-| Power | reported | 51.9 mW on the workload at TT: 16.6 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 51.9 mW (`doc/integration.rst`) | sign-off power |
-| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 86,806 at synthesis and 87,589 placed (+3.0%, own check met) | own check; sign-off figures |
-| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 71.6% of the core less macros after routing, with buffers | sign-off figures |
+| Power | reported | 52.4 mW on the workload at TT: 17.1 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 52.4 mW (`doc/integration.rst`) | sign-off power |
+| Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 91,568 at synthesis and 92,292 placed (+8.6%, own check met; run 29: 86,806 and 87,589) | own check; sign-off figures |
+| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 74.3% of the core less macros after routing, with buffers | sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
-| SLVT share | at most 28% of cells | 10.5% of the final netlist's 97,607 cells (8.2% at synthesis, 15.7% after the bin-loops stage) | own check `check-vt`, run 29 |
-| Bin loops, placed target | 1,050 ps register to register at SS, in SLVT | token loop 1,145.5 ps, mode loop 1,105.0 ps on the final extraction, every cell between loop registers in SLVT (a listed miss; both meet the clock) | `make bin-loop-reports`, run 29 |
-| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; +303.0 ps at SS on the line-buffer paths in run 27 (`make line-buffer-slack`, not run on run 29) | own check; run 27 |
-| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (1,004 to 1,071 flops) | own checks |
+| SLVT share | at most 28% of cells | 12.9% of the final netlist's 102,294 cells (8.0% at synthesis, 18.2% after the bin-loops stage) | own check `check-vt`, run 30 |
+| Bin loops, placed target | 1,050 ps register to register at SS, in SLVT | token loop 1,138.6 ps, mode loop 1,069.9 ps on the final extraction, every cell between loop registers in SLVT (a listed miss; both meet the clock) | `make bin-loop-reports`, run 30 |
+| Line-buffer read latency and slack | at most 3 cycles; no violation | 3 cycles on every one of 552 reads; +303.0 ps at SS on the line-buffer paths in run 27 (`make line-buffer-slack`, not run on runs 29 and 30) | own check; run 27 |
+| Four-state reset, scan shift | no unknown control output; every chain shifts | four-state pass (690 samples, none unknown); scan shift passes all 16 chains (1,071 to 1,129 flops) | own checks |
 | Withdrawn 256x256 shape | no instance | none in 21 inputs: netlists, databases, the run-time platform | own check |
-| Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 18 of 20 in control logic (90%, bar 70%); survivors 5, 94 and 102, which no port shows at the default of two lanes (`doc/verification.rst`) | sign-off mutants |
-| Coverage | 90% of lines and branches | 97.2% of lines, 95.8% of branches | sign-off coverage |
+| Mutants | sign-off's bars | pass: 29 of 30 caught over all modules (one proved equivalent), 18 of 20 in control logic (90%, bar 70%); survivors 5, 95 and 103, which no port shows at the default of two lanes (`doc/verification.rst`) | sign-off mutants |
+| Coverage | 90% of lines and branches | 97.3% of lines, 95.9% of branches | sign-off coverage |
 
 ## RTL freeze
 
@@ -172,31 +198,45 @@ with its reason:
   filter's write select across the die into the tile store's write-data
   multiplexer, ending behind a 200 ps hold cell at `wd_in[51]`
   (doc/design_review.rst, R18 to R24, for its review).
+- the token decoder keeps the twelve block start sets in flops, starts an
+  MB one cycle after the last, queues four MB records, and the coefficient
+  FIFO shares one entry among an MB's empty blocks in a row (b667cda,
+  5e0bee0; run 30). The reason is the bin rate above the stage budget,
+  which most block ends and every MB start cut below one bin a cycle.
 
 ## What is open
 
 - Bin loops. Both miss their placed target of 1,050 ps register to
-  register at SS on run 29's final extraction: the token loop reads
-  1,145.5 ps and the mode loop 1,105.0 ps, with every cell between their
-  registers in SLVT and under 40 ps of wire, while both meet the clock
-  (+30.4 and +62.8 ps). The plan's fallback, one bin of speculation, is an
+  register at SS on run 30's final extraction: the token loop reads
+  1,138.6 ps and the mode loop 1,069.9 ps, with every cell between their
+  registers in SLVT and under 25 ps of wire, while both meet the clock
+  (+31.3 and +89.6 ps). The plan's fallback, one bin of speculation, is an
   RTL change and is not built.
-- Token rate at LANES = 2. Above the bin budget the token decoder now
-  decodes 0.992 bins a decoding cycle, but on `tokens_256x64_alpha` (about
-  632 bins an MB) an MB takes 756 core cycles at LANES = 2 and 685 at
-  LANES = 8, because the transform holds the decoder's outputs for part of
-  each MB. Sign-off's bench holds the rate only to 25% over the bin count;
-  the 0.98 check (`token_rate`) runs only in `make bench-lanes` builds,
-  because its probe reaches inside the design.
+- Token rate of a mixed frame at LANES = 2. The token decoder decodes one
+  bin a decoding cycle and every `bin_rate` frame meets its allowance, but
+  `tokens_256x64_alpha`, whose window alternates runs of MBs of 25 bins
+  with MBs of about 2,700, takes 997.8 core cycles an MB at LANES = 2
+  against 921.3 bins (1,050.0 allowed MB by MB; 933.1 at LANES = 8). After
+  a run of small MBs, which the transform and reconstruction take about
+  230 cycles each for, the 64-entry coefficient FIFO fills with the next
+  dense MB's coefficients and the decoder waits. A queue of eight records
+  instead of four gave the same figure. The 0.98 check of `token_rate`
+  runs only in `make bench-lanes` builds, because its probe reaches inside
+  the design.
 - Clock tree. Insertion and skew stay over the aims of 450 and 100 ps for
-  the core clock (own check): 332.3 to 512.3 ps and 180.0 ps at SS in run
-  29 (run 27: 286.6 to 473.1 ps, 186.5 ps). The check reads the earliest
+  the core clock (own check): 357.3 to 541.9 ps and 184.7 ps at SS in run
+  30 (run 29: 332.3 to 512.3 ps, 180.0 ps). The check reads the earliest
   sink's early arrival against the latest sink's late arrival under the
   SDC's 0.95/1.05 derates, which alone take about 45 ps of the 100 ps aim.
-  No further attempt is made on it. The fabric clock meets its aim (77.8
-  ps). The core port registers' 17.6 ps in run 29 follows from that build's
-  tree, which had no long-wire buffer on the trunk; nothing in the flow sets
-  it by construction.
+  No further attempt is made on it. The fabric clock misses its aim by 1.9
+  ps in run 30 (101.9 ps; 77.8 ps in run 29) with no change to the flow's
+  clock steps; that was not traced. The core port registers sit 28.1 ps
+  from the mean in run 30 (17.6 ps in run 29); nothing in the flow sets it
+  by construction.
+- Hold repair after the clock tree inserted 2,034 buffers in run 30 (19 in
+  run 29), 2,715 in all against the aim of 3,000; the cause was not traced.
+- The first ECO pass closed at +7.5 ps after its route in run 30, under its
+  aim of +25 ps; the second pass brought the final figure to +31.1 ps.
 - The probability store's inputs. On run 27's final extraction a hold cell
   sits on a path with under 100 ps of setup slack only at `u_prob_lo`'s
   write data (+80.5 ps); its addresses read +33.4 ps. These are the set
@@ -212,8 +252,8 @@ with its reason:
   on the workload (540, 648 and 756) and 120 on 119 mode bins, for the same
   alpha-stream reason. These misses are older than 9b63164, which did not
   change them.
-- Mutants 5, 94 and 102 survive sign-off's draw. Mutant 5 (the alpha
-  unfilter's hand-over) is caught at LANES = 8 only; 94 and 102 only clock
+- Mutants 5, 95 and 103 survive sign-off's draw. Mutant 5 (the alpha
+  unfilter's hand-over) is caught at LANES = 8 only; 95 and 103 only clock
   registers whose contents nothing reads, which the clock-gate checks of
   `make unit` catch (`doc/verification.rst`).
 - Cases not reproduced or not tested: the LANES = 8 hang of the token
@@ -232,8 +272,12 @@ with its reason:
   partition size table was checked.
 - Repeatability beyond global route. Two builds matched every stage to
   global route (run 27b); the detailed route and the ECO were not run twice,
-  and run 29 was built once.
-- Not run on run 29's build: `make release-check`.
+  and runs 29 and 30 were each built once.
+- Not run on run 30's build: `make release-check`. The rates at LANES = 3
+  to 7 were not measured again at 5e0bee0.
+
+Closed in run 30: the token decoder's bin rate above the stage budget
+(one bin a decoding cycle; `bin_rate` passes at LANES = 2 and 8).
 
 Closed in run 29: port skew and clock-pin slew (17.6 and 40.8 ps against
 62.5 and 60), and the setup margin (+30.7 ps at SS; the first ECO pass
