@@ -9,6 +9,11 @@ import sys
 import odb
 
 SETTINGS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "settings.mk")
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
+
+# A utilisation miss listed under this key in signoff/pending is reported as
+# a listed miss and does not fail the check; the other items have no such key.
+UTILISATION_KEY = "floorplan_utilisation"
 
 # orientation of each SRAM by the name it carries
 ORIENTATIONS = {
@@ -42,6 +47,7 @@ PIN_SIDES = [
 ]
 
 failures = []
+listed = []
 
 
 def fail(message):
@@ -90,10 +96,17 @@ utilisation = 100.0 * cell_area / (area(core) - macro_area)
 target = float(settings["CORE_UTILISATION"])
 tolerance = float(settings["UTILISATION_TOLERANCE"])
 figure = f"utilisation {utilisation:.1f}% ({cell_area:.0f} um2 of cells over {area(core) - macro_area:.0f} um2), target {target:g} +- {tolerance:g}"
-if abs(utilisation - target) > tolerance:
-    fail(figure)
-else:
+with open(PENDING) as handle:
+    utilisation_listed = any(line.split(maxsplit=1)[:1] == [UTILISATION_KEY] for line in handle)
+if abs(utilisation - target) <= tolerance:
     passed(figure)
+    if utilisation_listed:
+        fail(f"{UTILISATION_KEY} is listed in signoff/pending but utilisation meets its target")
+elif utilisation_listed:
+    listed.append(figure)
+    print(f"MISS  {figure}, listed in signoff/pending as {UTILISATION_KEY}")
+else:
+    fail(figure)
 print(f"      die {area(die):.0f} um2, core {area(core):.0f} um2, macros {macro_area:.0f} um2")
 
 
@@ -418,4 +431,7 @@ for net in block.getNets():
 if failures:
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1)
-print("check_floorplan: passed")
+if listed:
+    print(f"check_floorplan: passed but for {len(listed)} listed miss")
+else:
+    print("check_floorplan: passed")

@@ -156,7 +156,7 @@ says otherwise; release 1.1's figures (run 23) are in `doc/release.rst`.
 | Static IR drop | at most 2% per rail | 1.07% (7.5 mV), with the SRAM loads of the specification, so an estimate | sign-off ir |
 | Power | reported | 52.4 mW on the workload at TT: 17.1 mW of standard cells and 35.3 mW of SRAMs, which is their Liberty models' 19.7 mW plus the specification's loads of 15.6 mW, which sign-off adds to each macro (its `macro_power_mw`); budget 52.4 mW (`doc/integration.rst`) | sign-off power |
 | Cells | about 85,000 at synthesis (corrected at RTL freeze from 50,000) | 91,568 at synthesis and 92,292 placed (+8.6%, own check met; run 29: 86,806 and 87,589) | own check; sign-off figures |
-| Utilisation (cells and taps over core less macros) | 56% | 54.8% at the floorplan (run 12, the same stage); 74.3% of the core less macros after routing, with buffers | sign-off figures |
+| Utilisation (cells and taps over core less macros) | 56% at the start | 59.4% at the floorplan in run 30 (54.8% in run 12) and 60.9% placed in the CI flow, a listed miss; 74.3% of the core less macros after routing, with buffers | run 30; CI floorplan check; sign-off figures |
 | Outline | die area at most 35,310 um2 | core 200.016 x 168.480 um, die 204.336 x 172.800 um (35,309 um2); sign-off goals pass | `flow/settings.mk`; sign-off goals |
 | SLVT share | at most 28% of cells | 12.9% of the final netlist's 102,294 cells (8.0% at synthesis, 18.2% after the bin-loops stage) | own check `check-vt`, run 30 |
 | Bin loops, placed target | 1,050 ps register to register at SS, in SLVT | token loop 1,138.6 ps, mode loop 1,069.9 ps on the final extraction, every cell between loop registers in SLVT (a listed miss; both meet the clock) | `make bin-loop-reports`, run 30 |
@@ -233,6 +233,15 @@ with its reason:
   clock steps; that was not traced. The core port registers sit 28.1 ps
   from the mean in run 30 (17.6 ps in run 29); nothing in the flow sets it
   by construction.
+- Starting utilisation. The outline was fixed at the RTL freeze for 56% of
+  the core less the macros, and the die area is a locked goal. With the
+  token decoder's block start sets and record queue (4,762 cells at
+  synthesis) the floorplan stage reads 59.4% in run 30 and the placed
+  database of the CI flow 60.9%, outside the floorplan check's 56 +- 2.
+  `scripts/check_floorplan.py` reports it as a listed miss
+  (`floorplan_utilisation` in `signoff/pending`) and still fails on any
+  other item, or on this one if the row is taken out. Run 30 routed with 0
+  overflow at this utilisation.
 - Hold repair after the clock tree inserted 2,034 buffers in run 30 (19 in
   run 29), 2,715 in all against the aim of 3,000; the cause was not traced.
 - The first ECO pass closed at +7.5 ps after its route in run 30, under its
